@@ -193,8 +193,10 @@ period, is
 
     t = 16 * (s0 + j*) + 24 + offset
 
-which is the centre of the peak window moved by the offset. t lies in 8 to
-200 for every P and fits the 8-bit field. No sample is read twice, because t
+which is the centre of the peak window moved by the offset. Because w_l is 0
+at the first position and w_r is 0 at the last, t lies in 16 * s0 + 24 to
+16 * (s0 + P - 1) + 24 (56 to 168 at P = 8, 40 to 184 at P = 10) and fits the
+8-bit field. No sample is read twice, because t
 needs only the own sums.
 
 4.5 Pixel-table entry
@@ -216,7 +218,7 @@ Each pixel has a 32-bit entry in the pixel table.
      - 0 to P - 1
    * - 27:20
      - arrival time t
-     - 8 to 200
+     - 56 to 168
    * - 28
      - seed flag
      -
@@ -349,7 +351,7 @@ in this order:
    * - Empty
      - Q = 0
      - 0
-     - every parameter field 0
+     - mean_time, size, centroid, length, width, theta and gradient 0
    * - No spread
      - A = 0 and B = 0
      - 1
@@ -364,6 +366,10 @@ in this order:
      - every field computed
 
 The centroid and the mean time are computed for every class but Empty.
+The header fields (event number, npix, seeds, qmax, threshold word) are
+given for every class. An image whose accepted pixels all have charge 0 is
+Empty, although npix is not 0; with both thresholds at 0 and all samples 0,
+every pixel seeds and npix is 1,024.
 
 6.4 Parameter microprogram
 --------------------------
@@ -424,10 +430,16 @@ cog_y = floor(floor(1,024 * Sv / Q) * 28,378 / 32,768), where 28,378 is
 round(sqrt(3) / 2 * 2^15), and mean_time = floor(16 * St / Q), in 1/256
 sample. None of them can saturate.
 
-Flag bit 3 (clipped) is set when length, width or the gradient saturated.
+Flag bit 3 (clipped) is set when a field that the class writes (length,
+width or gradient) saturated. The saturations guard the restoring divisions,
+whose 16 quotient bits would otherwise wrap. Images from 12-bit samples on
+this grid stay well inside them (length below about 22,000 and gradient
+within about 2,000), so the flag is not expected to be seen.
 
 Every image takes the same number of cycles: the microprogram always runs
-all its steps, and the class only selects the fields that are written.
+all its steps, and the class only selects the fields that are written. A
+division by Q = 0 in the Empty class gives no defined quotient, and the
+class rule writes 0 in its place.
 
 6.5 Assertions in the design
 ----------------------------
@@ -711,9 +723,10 @@ pixel with any of its 16 samples at +2,047 is saturated. Its charge is
 clamped to 65,535, it cannot seed, and its boundary-candidate flag is
 computed from the clamped charge, so it may still join as a boundary pixel.
 It sets pixel-table bit 30, and record word 0 bits 37:27 count the saturated
-pixels of the image (0 to 1,024). The base revision carries the spare bits
-and fields on real wires and registers, and keeps free sites and clock-leaf
-fanout beside the sample macros' read pins of columns 0 and 2.
+pixels among all 1,024 pixels of the image, accepted or not (0 to 1,024).
+The base revision carries the spare bits and fields on real wires and
+registers, and keeps free sites and clock-leaf fanout beside the sample
+macros' read pins of columns 0 and 2.
 
 13 Unit partition
 =================
