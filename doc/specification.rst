@@ -675,9 +675,9 @@ available from the wrapper in cycle n + 2.
      - two pixels a word, bit mask per pixel
 
 A line-buffer row entry holds the P own sums of one pixel, sum j in bits
-14j+13 to 14j of the 128-bit entry (the low macro holds bits 63:0). At P = 8
-bits 127 to 112 are spare and written zero; bit 112 carries the saturation
-flag in the saturation revision. Up to P = 9 a row entry fits two macros. At
+14j+13 to 14j of the 128-bit entry (the low macro holds bits 63:0). Bits 127 to
+14P are spare and written zero; bit 14P (bit 112 at P = 8) carries the
+saturation flag in the saturation revision. Up to P = 9 a row entry fits two macros. At
 P = 10 each row buffer needs a third macro and the floorplan is redone.
 
 In every sweep slot the row buffer of the incoming row is written and the
