@@ -1,0 +1,73 @@
+# ==============================================================================
+# tools.mk : tool commands of the flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH        = gatesyn tools/synth.tcl
+REFERENCE    = gatesyn ref
+
+# Timing summary line of the synthesis log
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+PNR          = laypnr -exit -no_splash -threads $(NUM_THREADS)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+EQUIVALENCE  = eqcheck --config
+
+# The reference is the RTL read as word-level cells, with the SRAMs as boxes
+# from their Liberty views. The checker refuses paths through a link and
+# inputs in its own folder, so it runs in the real build folder with the
+# inputs one folder below. In a netlist with scan the scan outputs are taken
+# off both designs, since the chains are compared with the scan enable held
+# low. A register that resets to one is stored inverted, as the kit has no
+# flop with an asynchronous set, so registers are compared from reset rather
+# than paired.
+EQ_NETLIST   ?= $(BUILD)/synth.v
+EQ_DIR       ?= $(BUILD)/eqcheck
+EQ_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS)
+EQ_WALL_S    ?= 3600
+
+define equivalence
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	if grep -q 'sg13g2_sdf' $(EQ_NETLIST); then \
+	    sed -E -e '/^ *output \[7:0\] scan_out;/d' -e '/^ *assign scan_out\[/d' \
+	        -e 's/^( *)scan_out,$$/\1/' -e 's/, *scan_out\);/);/' $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v; \
+	    removed="--remove-port scan_out"; \
+	else \
+	    cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v; \
+	fi; \
+	$(REFERENCE) --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $$removed \
+	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v \
+	    $(filter-out $(RTL_FILES),$(RTL_SOURCES)) > $(EQ_DIR)/reference.log 2>&1
+	@golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; then golden_x=dont_care; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $(TOP)"; \
+	  echo "verilog_design2_top: $(TOP)"; \
+	  echo "liberty_files: [$$(realpath $(EQ_LIBS) | paste -sd, | sed 's/,/, /g')]"; \
+	  echo "coarse_cells: true"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "mode: replace"; \
+	  echo "reset: {rst_n: 0, hresetn: 0}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "clock: [clk, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['$$(realpath $(BUILD)/stages)']"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "threads: $(NUM_THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict" run.log; exit $$status
+endef
