@@ -1,0 +1,139 @@
+# ==============================================================================
+# Makefile : build of the Halfmoon-IPE partition
+# ==============================================================================
+
+TOP          := ipe
+NUM_THREADS  ?= 8
+BUILD        ?= build/ipe
+RTL_FILES    ?= rtl/files.f
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SDC_FILE     ?= constraints/ipe_func.sdc
+SIGNOFF_FILE ?= signoff/ipe.toml
+MACROS       := RM_IHPSG13_1P_1024x64_c2_bm_bist \
+                RM_IHPSG13_1P_64x64_c2_bm_bist \
+                RM_IHPSG13_1P_512x64_c2_bm_bist
+
+RTL_ENTRIES  := $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^ *+/d' $(RTL_FILES) 2>/dev/null)
+RTL_SOURCES  := $(RTL_FILES) $(foreach file,$(RTL_ENTRIES),$(if $(wildcard $(file)),$(file),$(dir $(RTL_FILES))$(file)))
+SDC_SOURCES  := $(wildcard constraints/*.sdc)
+FLOW_COMMON  := flow/load.tcl flow/settings.tcl $(SDC_SOURCES)
+VIEWS        := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro)_slow_1p08V_125C.lib)
+
+export TOP NUM_THREADS PLATFORM_DIR SDC_FILE MACROS
+export VIEW_DIR := $(BUILD)/views
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn place equivalence check-floorplan early ci-flow clean FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Input sums
+# ------------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes: each sum file is
+# rewritten only when the hashes it lists differ.
+define input_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ------------------------------------------------------------------------------
+# SRAM views
+# ------------------------------------------------------------------------------
+# The kit's SRAM views give the read-data limit in farads under a picofarad
+# unit. The run-time copy takes 0.064 pF, where their delay tables end.
+$(BUILD)/views/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.sum: $(RTL_SOURCES) tools/synth.tcl $(SDC_SOURCES) $(VIEWS) FORCE
+	$(input_sum)
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	rm -rf $(BUILD)/stages $(BUILD)/hints
+	SYNTH_DIR=$(BUILD) RTL_FILES=$(RTL_FILES) $(SYNTH) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(BUILD)/synth.log || true
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# Each stage reads the checkpoint of the one before and writes its own .odb
+# and .def beside its log.
+define layout_stage
+	CHECKPOINT_IN=$(2) CHECKPOINT_OUT=$(basename $@) \
+	    $(PNR) $(1) > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
+endef
+
+floorplan: $(BUILD)/1_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+place:     $(BUILD)/6_detail.odb
+
+$(BUILD)/1_floorplan.sum: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(VIEWS) FORCE
+	$(input_sum)
+$(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sum
+	NETLIST=$(BUILD)/synth.v CHECKPOINT_OUT=$(basename $@) \
+	    $(PNR) flow/floorplan.tcl > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
+
+$(BUILD)/2_scan.sum: $(BUILD)/1_floorplan.odb flow/scan_insert.tcl $(FLOW_COMMON) FORCE
+	$(input_sum)
+$(BUILD)/2_scan.odb: $(BUILD)/2_scan.sum
+	$(call layout_stage,flow/scan_insert.tcl,$(BUILD)/1_floorplan.odb)
+
+$(BUILD)/3_pdn.sum: $(BUILD)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(input_sum)
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sum
+	$(call layout_stage,flow/pdn.tcl,$(BUILD)/2_scan.odb)
+
+$(BUILD)/4_global.sum: $(BUILD)/3_pdn.odb flow/place_global.tcl $(FLOW_COMMON) FORCE
+	$(input_sum)
+$(BUILD)/4_global.odb: $(BUILD)/4_global.sum
+	$(call layout_stage,flow/place_global.tcl,$(BUILD)/3_pdn.odb)
+
+$(BUILD)/5_stitch.sum: $(BUILD)/4_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(input_sum)
+$(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.sum
+	$(call layout_stage,flow/scan_stitch.tcl,$(BUILD)/4_global.odb)
+
+$(BUILD)/6_detail.sum: $(BUILD)/5_stitch.odb flow/place_detail.tcl $(FLOW_COMMON) FORCE
+	$(input_sum)
+$(BUILD)/6_detail.odb: $(BUILD)/6_detail.sum
+	$(call layout_stage,flow/place_detail.tcl,$(BUILD)/5_stitch.odb)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+MODE_SDCS    := constraints/ipe_func.sdc constraints/ipe_shift.sdc
+CHECK_DEF    ?= $(BUILD)/6_detail.def
+CHECK_STAGE  ?= detail
+
+# The layout is checked once for each mode's constraints.
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
+check-floorplan: $(CHECK_DEF)
+	@status=0; for sdc in $(MODE_SDCS); do \
+	    log=$(BUILD)/check_floorplan.$$(basename $$sdc .sdc).log; \
+	    CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) SYNTH_NETLIST=$(BUILD)/synth.v SDC_FILE=$$sdc \
+	        $(PNR) flow/check_floorplan.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^(FAIL|check_floorplan)" $$log; \
+	    grep -qE "^check_floorplan" $$log || { tail -5 $$log; status=1; }; \
+	done; exit $$status
+
+ci-flow: $(BUILD)/5_stitch.odb
+	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/5_stitch.def CHECK_STAGE=global
+
+early: $(BUILD)/6_detail.odb
+	signoff run $(SIGNOFF_FILE) --early $(BUILD)/6_detail.def
+
+equivalence: $(EQ_NETLIST)
+	$(equivalence)
+
+clean:
+	rm -rf $(BUILD)
