@@ -246,7 +246,8 @@ with zero wait states and an OKAY response. An access with another
 response (``hreadyout`` low with ``hresp`` high, then ``hreadyout`` high
 with ``hresp`` high) and changes nothing. A write to a read-only register is
 ignored with an OKAY response. ``haddr[1:0]`` is not decoded for word
-accesses. ``hrdata`` is zero except in the data phase of a read.
+accesses. ``hrdata`` is zero except in the data phase of a read with an OKAY
+response; it is zero in both cycles of an ERROR response.
 
 6.2 Registers
 -------------

@@ -1,0 +1,329 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_bench_cases.py : images and model records for the testbench runs
+# =============================================================================
+
+import argparse
+import math
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, os.pardir))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import ipe_model as model  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+OUTPUT = os.path.join(CASES, "bench")
+REGENERATE = "python3 tb/gen_bench_cases.py"
+END_MARK = 0x454E_445F_4341_5345
+MASK64 = (1 << 64) - 1
+
+DEFAULT = model.DEFAULT_THRESHOLD
+
+
+def threshold(seed, boundary):
+    return seed << 16 | boundary
+
+
+# The seed thresholds sit well above the boundary ones, so that both fields
+# move every shower record, and so does a mix of neighbouring words
+THRESHOLDS = [
+    DEFAULT,
+    threshold(1500, 100),
+    threshold(2500, 150),
+    threshold(1200, 60),
+    threshold(3000, 200),
+    threshold(1800, 80),
+    threshold(2200, 120),
+    threshold(1000, 250),
+]
+
+
+# =============================================================================
+# Images
+# =============================================================================
+
+class Image:
+    """One event image: noise and base value, with samples set over it."""
+
+    def __init__(self, name, seed=1, amplitude=0, base=0, thresh=DEFAULT):
+        self.name = name
+        self.seed = seed
+        self.amplitude = amplitude
+        self.base = base
+        self.thresh = thresh
+        self.samples = self.baseline()
+        self.dense = False
+
+    # Same stream as the testbench: xorshift32, one draw a sample
+    def baseline(self):
+        state = self.seed
+        span = 2 * self.amplitude + 1
+        samples = []
+        for _ in range(model.PIXELS):
+            values = []
+            for _ in range(model.SAMPLES):
+                noise = 0
+                if self.amplitude:
+                    state ^= (state << 13) & 0xFFFF_FFFF
+                    state ^= state >> 17
+                    state ^= (state << 5) & 0xFFFF_FFFF
+                    noise = state % span - self.amplitude
+                values.append(model.to_signed(self.base + noise, 12))
+            samples.append(values)
+        return samples
+
+    def entries(self):
+        if self.dense:
+            return list(model.pack_samples(self.samples))
+        base = self.baseline()
+        result = []
+        for pixel in range(model.PIXELS):
+            for sample in range(model.SAMPLES):
+                value = self.samples[pixel][sample]
+                if value != base[pixel][sample]:
+                    result.append(pixel << 16 | sample << 12 | value & 0xFFF)
+        return result
+
+    def words(self):
+        return model.pack_samples(self.samples)
+
+
+def shower(name, seed, centre, length, width, angle, peak, gradient, time0,
+           amplitude=5):
+    """Elliptical Gaussian image with a time gradient along its major axis.
+
+    centre, length and width in pitches, angle in degrees, gradient in
+    samples a pitch, time0 in samples.
+    """
+    image = Image(name, seed, amplitude)
+    cos_a = math.cos(math.radians(angle))
+    sin_a = math.sin(math.radians(angle))
+    for pixel in range(model.PIXELS):
+        u, v = model.coordinates(pixel)
+        x = u / 2.0 - centre[0]
+        y = v * math.sqrt(3.0) / 2.0 - centre[1]
+        along = x * cos_a + y * sin_a
+        across = -x * sin_a + y * cos_a
+        charge = peak * math.exp(-0.5 * ((along / length) ** 2
+                                         + (across / width) ** 2))
+        if charge < 4.0:
+            continue
+        arrival = time0 + gradient * along
+        for i in range(model.SAMPLES):
+            pulse = charge * 0.45 * math.exp(-0.5 * ((i - arrival) / 0.9) ** 2)
+            value = image.samples[pixel][i] + int(round(pulse))
+            image.samples[pixel][i] = max(-2048, min(model.FULL_SCALE, value))
+    return image
+
+
+SHOWERS = [
+    ("broad_35deg",    101, (14.0, 12.0), 5.0, 2.5,   35.0,  900.0,  0.35, 7.5),
+    ("broad_m70deg",   102, (18.0, 15.0), 6.0, 2.8,  -70.0,  700.0, -0.25, 7.0),
+    ("broad_10deg",    103, (10.0,  8.0), 4.5, 2.2,   10.0, 1100.0,  0.50, 6.5),
+    ("broad_115deg",   104, (20.0, 20.0), 5.5, 2.0,  115.0,  800.0,  0.20, 8.0),
+    ("narrow_35deg",   105, (14.0, 12.0), 3.0, 1.2,   35.0, 1600.0,  0.35, 7.5),
+    ("west_edge",      106, ( 1.5, 24.0), 3.0, 1.3,   60.0, 1800.0, -0.40, 7.5),
+    ("faint",          107, (16.0, 13.0), 2.0, 1.6,  -20.0,  700.0,  0.10, 7.0),
+    ("long_150deg",    108, (15.0, 14.0), 7.0, 1.0,  150.0, 1100.0,  0.30, 7.5),
+]
+
+def showers(indices):
+    return [shower(*SHOWERS[i]) for i in indices]
+
+
+def model_case(name):
+    """An image from the reference model's own cases, with its record."""
+    words, thresh, record = model.read_case(os.path.join(CASES, name + ".hex"))
+    image = Image(name, thresh=thresh)
+    image.samples = model.unpack_words(words)
+    if all(all(v == image.samples[0][0] for v in pixel) for pixel in image.samples):
+        image.base = image.samples[0][0] & 0xFFF
+        image.base = model.to_signed(image.base, 12)
+    elif len(image.entries()) > model.EVENT_WORDS:
+        image.dense = True
+    image.case_record = record
+    return image
+
+
+def pulses(name, pixels, charge, position=3, amplitude=0, seed=1):
+    """Rectangular pulses whose own sum at one window is the charge."""
+    image = Image(name, seed, amplitude)
+    start = model.first_start(model.WINDOW_POSITIONS) + position
+    for row, column in pixels:
+        for i in range(model.WINDOW_LENGTH):
+            image.samples[model.pixel_index(row, column)][start + i] += charge // 4
+    return image
+
+
+def uniform(name, value):
+    image = Image(name, base=value)
+    image.samples = image.baseline()
+    return image
+
+
+# Extreme images of the bench's own: A = 3B with C not zero (not round),
+# moments large enough to need the widest normalization, and a flat image
+def extreme_images():
+    return [
+        pulses("tilted_triangle", [(13, 13), (13, 14), (15, 15)], 1000),
+        pulses("two_blobs_far", [(1, 1), (1, 2), (2, 1), (30, 30), (30, 29), (29, 30)], 8000),
+        shower("bright_broad_20deg", 109, (16.0, 14.0), 8.0, 4.0, 20.0, 2000.0, 0.45, 7.5),
+        shower("bright_broad_m50deg", 110, (15.0, 13.0), 9.0, 3.5, -50.0, 1900.0, -0.6, 7.0),
+        uniform("uniform_25", 25),
+    ]
+
+
+IMAGE_CASES = [
+    "noise_only", "zero_samples_zero_thresholds", "one_pixel", "two_pixels",
+    "hexagon", "row_of_3", "row_of_5",
+    "line_000", "line_030", "line_060", "line_090", "line_120", "line_150",
+    "full_scale_positive", "full_scale_negative",
+    "ties_neighbour_peak", "ties_flat_pulse",
+    "peak_first_position", "peak_last_position", "east_edge",
+    "neighbour_row1_col5", "chain_three_passes", "late_pixel",
+    "shower_a", "shower_b",
+] + ["pulse_sample_%02d" % i for i in range(model.SAMPLES)]
+
+
+# =============================================================================
+# Case sets, one for each run
+# =============================================================================
+
+def case_sets():
+    """{run: (images, threshold words, pairing, distinct)}.
+
+    pairing "cross" gives a record for every image and word, "own" one for
+    each image at its own word. distinct asks that neighbouring words and
+    their mixes give different records.
+    """
+    return {
+        "workload": (showers(range(6)), THRESHOLDS[:1], "cross", False),
+        "core_reset": (showers([0, 1, 2]), THRESHOLDS[:7], "cross", True),
+        "fabric_reset": (showers([3, 1]), THRESHOLDS[:6], "cross", True),
+        "framing": (showers([4, 5, 6, 7]), THRESHOLDS[:1], "cross", False),
+        "images": ([model_case(name) for name in IMAGE_CASES]
+                   + extreme_images(), THRESHOLDS[:1], "own", False),
+        "thresholds": (showers([0, 1, 2, 3]), THRESHOLDS, "cross", True),
+        "ahb": (showers([4, 5]), THRESHOLDS[:1], "cross", False),
+        "stream": (showers(range(8)), THRESHOLDS[:6], "cross", False),
+    }
+
+
+# =============================================================================
+# Records and checks
+# =============================================================================
+
+def record_of(image, thresh, cache):
+    key = (image.name, thresh)
+    if key not in cache:
+        event = model.run_event(image.samples, thresh)
+        cache[key] = event.record
+    return cache[key]
+
+
+def mix(first, second):
+    return (first & 0xFFFF_0000) | (second & 0xFFFF)
+
+
+def check_distinct(name, images, thresholds, cache):
+    """Neighbouring words, and their mixes, must give distinct records."""
+    problems = []
+    for image in images:
+        for a, b in zip(thresholds[1:], thresholds[2:] + thresholds[1:2]):
+            ra = record_of(image, a, cache)
+            rb = record_of(image, b, cache)
+            if ra[:3] == rb[:3] and ra[3] >> 32 == rb[3] >> 32:
+                problems.append("%s: %s gives one record at %08x and %08x"
+                                % (name, image.name, a, b))
+            for m in (mix(a, b), mix(b, a)):
+                rm = record_of(image, m, cache)
+                body = (rm[:3], rm[3] >> 32)
+                if body in ((ra[:3], ra[3] >> 32), (rb[:3], rb[3] >> 32)):
+                    problems.append("%s: %s cannot tell the mix %08x from %08x "
+                                    "or %08x" % (name, image.name, m, a, b))
+    return problems
+
+
+def checksum(words):
+    return sum(word * (k + 1) for k, word in enumerate(words)) & MASK64
+
+
+def write_set(path, name, images, thresholds, pairing, cache):
+    records = []
+    for index, image in enumerate(images):
+        wanted = [image.thresh] if pairing == "own" else thresholds
+        for thresh in wanted:
+            records.append((index, thresh, record_of(image, thresh, cache)))
+
+    lines = [
+        "// %s.hex : images and model records of the %s run" % (name, name),
+        "// generated by tb/gen_bench_cases.py from the reference model; "
+        "regenerate with: %s" % REGENERATE,
+        "// layout: counts, thresholds, images (header, threshold and base, "
+        "checksum, samples), records (image and threshold, words 0 to 3)",
+        "%016x" % (len(images) | len(thresholds) << 16 | len(records) << 32),
+    ]
+    for thresh in thresholds:
+        lines.append("%016x" % thresh)
+    for index, image in enumerate(images):
+        entries = image.entries()
+        lines.append("// image %d: %s" % (index, image.name))
+        lines.append("%016x" % (image.seed << 32 | image.amplitude << 24
+                                | len(entries)))
+        lines.append("%016x" % (image.thresh | (image.base & 0xFFF) << 32
+                                | int(image.dense) << 48))
+        lines.append("%016x" % checksum(image.words()))
+        lines.extend("%016x" % entry for entry in entries)
+    for index, thresh, record in records:
+        lines.append("// record: image %d, threshold %08x" % (index, thresh))
+        lines.append("%016x" % (thresh << 32 | index))
+        lines.extend("%016x" % (word & ~0xFFFF if k == 0 else word)
+                     for k, word in enumerate(record))
+    lines.append("%016x" % END_MARK)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return len(records)
+
+
+def summary(name, images, thresholds, cache):
+    for image in images:
+        record = model.decode_record(record_of(image, thresholds[0], cache))
+        print("%-12s %-30s npix %4d seeds %4d size %7d flags %x"
+              % (name, image.name, record["npix"], record["seeds"],
+                 record["size"], record["flags"]))
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench case sets.")
+    parser.add_argument("--output", default=OUTPUT)
+    parser.add_argument("--only", nargs="*", help="case sets to write")
+    options = parser.parse_args(argv)
+    os.makedirs(options.output, exist_ok=True)
+
+    cache = {}
+    problems = []
+    for name, (images, thresholds, pairing, distinct) in case_sets().items():
+        if options.only and name not in options.only:
+            continue
+        for image in images:
+            stated = getattr(image, "case_record", None)
+            if stated is not None and stated != record_of(image, image.thresh, cache):
+                problems.append("%s: the model's case file and the model disagree"
+                                % image.name)
+        if distinct:
+            problems += check_distinct(name, images, thresholds, cache)
+        count = write_set(os.path.join(options.output, name + ".hex"), name,
+                          images, thresholds, pairing, cache)
+        summary(name, images, thresholds, cache)
+        print("%-12s %d images, %d thresholds, %d records"
+              % (name, len(images), len(thresholds), count))
+    for problem in problems:
+        print("problem: " + problem)
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
