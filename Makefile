@@ -23,9 +23,10 @@ export TOP NUM_THREADS PLATFORM_DIR SDC_FILE MACROS
 export VIEW_DIR := $(BUILD)/views
 
 include tools/tools.mk
+include tools/checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place equivalence check-floorplan early ci-flow clean FORCE
+.PHONY: all synth floorplan pdn place equivalence check-floorplan early ci ci-flow picture clean FORCE
 
 all: place
 
@@ -116,6 +117,7 @@ CHECK_STAGE  ?= detail
 
 # The layout is checked once for each mode's constraints.
 $(BUILD)/%.def: $(BUILD)/%.odb ;
+$(BUILD)/5_stitch.v: $(BUILD)/5_stitch.odb ;
 
 check-floorplan: $(CHECK_DEF)
 	@status=0; for sdc in $(MODE_SDCS); do \
@@ -137,3 +139,45 @@ equivalence: $(EQ_NETLIST)
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+# The README's layout picture, written from the placed design by the open
+# layout viewer, since the router draws none.
+PICTURE_DEF ?= $(BUILD)/6_detail.def
+PICTURE_PNG ?= doc/layout.png
+
+picture: $(PICTURE_DEF)
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The README's test command. Each step stops the run on its first failure;
+# the last line counts the steps.
+CI_STEPS := ci-bench ci-model ci-unit ci-formal xprop ci-flow ci-equivalence ci-early scan-flush
+SIGNOFF_CI := lock,design,bench,goals,mutants
+.PHONY: $(CI_STEPS)
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-bench:
+	signoff run $(SIGNOFF_FILE) --only $(SIGNOFF_CI) -j $(NUM_THREADS) --out $(BUILD)/signoff_ci
+
+ci-model:
+	python3 tests/model/test_model.py
+
+ci-unit:
+	for unit in tests/unit/*/run.sh; do bash $$unit || exit 1; done
+
+ci-formal:
+	bash tests/formal/run.sh
+
+ci-equivalence: ci-flow
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/5_stitch.v
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_FILE) --early $(BUILD)/5_stitch.def --out $(BUILD)/signoff_early
