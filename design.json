@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/ipe_func.sdc",
-      "constraints/ipe_shift.sdc"
+      "constraints/ipe_func.sdc"
     ]
   },
   "goal": {

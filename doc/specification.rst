@@ -142,15 +142,16 @@ lengths are in pitches with 10 fraction bits (1/1,024 pitch).
 ---------------------
 
 P is the number of candidate window positions (package parameter
-``WINDOW_POSITIONS``, 6 to 10, set to 8). The candidate starts are
-consecutive samples from s0 = floor((13 - P) / 2), so s0 is 2 at P = 8. The
-own sum of pixel p at position j (0 to P - 1) is
+``WINDOW_POSITIONS``). The plan allows 6 to 10; P is 7, the value whose
+synthesis comes nearest the planned 31,000 cells (section 4.6). The
+candidate starts are consecutive samples from s0 = floor((13 - P) / 2), so
+s0 is 3 at P = 7. The own sum of pixel p at position j (0 to P - 1) is
 
     S_j(p) = x(s0 + j) + x(s0 + j + 1) + x(s0 + j + 2) + x(s0 + j + 3)
 
 with x the pixel's samples. S_j lies in -8,192 to +8,188 and is stored as a
-14-bit two's complement field. At P = 8 samples 0, 1, 13, 14 and 15 enter
-no sum.
+14-bit two's complement field. At P = 7 samples 0, 1, 2, 13, 14 and 15
+enter no sum.
 
 4.2 Neighbour sums and peak
 ---------------------------
@@ -195,7 +196,7 @@ period, is
 
 which is the centre of the peak window moved by the offset. Because w_l is 0
 at the first position and w_r is 0 at the last, t lies in 16 * s0 + 24 to
-16 * (s0 + P - 1) + 24 (56 to 168 at P = 8, 40 to 184 at P = 10) and fits the
+16 * (s0 + P - 1) + 24 (72 to 168 at P = 7, 40 to 184 at P = 10) and fits the
 8-bit field. No sample is read twice, because t
 needs only the own sums.
 
@@ -218,7 +219,7 @@ Each pixel has a 32-bit entry in the pixel table.
      - 0 to P - 1
    * - 27:20
      - arrival time t
-     - 56 to 168
+     - 72 to 168
    * - 28
      - seed flag
      -
@@ -234,6 +235,38 @@ Each pixel has a 32-bit entry in the pixel table.
 
 Pixel p's entry is stored at table address p div 2, in bits 31:0 for an even
 p and bits 63:32 for an odd p, by bit mask.
+
+4.6 Number of positions
+-----------------------
+
+P was chosen after the first synthesis of the full RTL, as the value within
+6 to 10 whose cell count comes nearest the planned 31,000. The counts below
+come from the flow's synthesis (``make synth``) of the same RTL at each P,
+with every register kept and no layout repair; the registers are included.
+
+.. list-table:: Cells at synthesis against P
+   :header-rows: 1
+
+   * - P
+     - Cells
+     - Registers
+     - Distance from 31,000
+   * - 6
+     - 30,323
+     - 6,516
+     - -677
+   * - 7
+     - 31,658
+     - 6,897
+     - +658
+   * - 8
+     - 33,018
+     - 7,218
+     - +2,018
+
+One position moves the count by about 1,350 cells, mostly in the
+neighbour-sum unit. The cells of each unit at P = 7 are given in the
+floorplan document (doc/floorplan.rst).
 
 5 Cleaning
 ==========
@@ -676,7 +709,7 @@ available from the wrapper in cycle n + 2.
 
 A line-buffer row entry holds the P own sums of one pixel, sum j in bits
 14j+13 to 14j of the 128-bit entry (the low macro holds bits 63:0). Bits 127 to
-14P are spare and written zero; bit 14P (bit 112 at P = 8) carries the
+14P are spare and written zero; bit 14P (bit 98 at P = 7) carries the
 saturation flag in the saturation revision. Up to P = 9 a row entry fits two macros. At
 P = 10 each row buffer needs a third macro and the floorplan is redone.
 

@@ -5,7 +5,7 @@
 package ipe_pkg;
 
   // Candidate windows
-  localparam int WINDOW_POSITIONS = 8;
+  localparam int WINDOW_POSITIONS = 7;
   localparam int FIRST_START      = (13 - WINDOW_POSITIONS) / 2;
   localparam int SUM_WIDTH        = 14;
   localparam int NSUM_WIDTH       = 17;

@@ -24,6 +24,8 @@ import ipe_stream as stream  # noqa: E402
 CASES = {case.name: case for case in gen_cases.base_cases()}
 SATURATION_CASES = {case.name: case for case in gen_cases.saturation_cases()}
 CASE_DIRECTORY = os.path.join(ROOT, "tests", "cases")
+POSITIONS = model.WINDOW_POSITIONS
+START = model.first_start(POSITIONS)
 
 _events = {}
 
@@ -156,15 +158,15 @@ class PixelTest(unittest.TestCase):
         for index in range(model.SAMPLES):
             event = event_of("pulse_sample_%02d" % index)
             pixel = event.pixels[model.pixel_index(16, 16)]
-            if index < 2 or index > 12:
+            if index < START or index > START + POSITIONS + 2:
                 self.assertEqual(pixel.charge, 0)
                 self.assertEqual(event.image_class, model.CLASS_EMPTY)
                 continue
-            peak = max(0, index - 5)
+            peak = max(0, index - START - 3)
             self.assertEqual(pixel.peak, peak, "sample %d" % index)
             self.assertEqual(pixel.charge, 1000)
-            offset = 8 if 3 <= index <= 11 else 0
-            self.assertEqual(pixel.time, 16 * (2 + peak) + 24 + offset)
+            offset = 8 if START + 1 <= index <= START + POSITIONS + 1 else 0
+            self.assertEqual(pixel.time, 16 * (START + peak) + 24 + offset)
 
     def test_pulses_at_every_position_count(self):
         for positions in range(6, 11):
@@ -189,14 +191,17 @@ class PixelTest(unittest.TestCase):
             model.pixel_index(16, 16)]
         last = event_of("peak_last_position").pixels[
             model.pixel_index(16, 16)]
-        self.assertEqual((first.peak, first.charge, first.time), (0, 1600, 62))
-        self.assertEqual((last.peak, last.charge, last.time), (7, 1600, 162))
+        self.assertEqual((first.peak, first.charge, first.time),
+                         (0, 1600, 16 * START + 24 + 6))
+        self.assertEqual((last.peak, last.charge, last.time),
+                         (POSITIONS - 1, 1600,
+                          16 * (START + POSITIONS - 1) + 24 - 6))
 
     def test_late_pixel(self):
         pixel = event_of("late_pixel").pixels[model.pixel_index(16, 16)]
         self.assertEqual(pixel.sums[2:5], [1000, 2000, 3000])
         self.assertEqual(pixel.peak, 3)
-        self.assertEqual(pixel.time, 16 * 5 + 24 + 5)
+        self.assertEqual(pixel.time, 16 * (START + 3) + 24 + 5)
 
     def test_tie_takes_lowest_position(self):
         event = event_of("ties_neighbour_peak")
@@ -205,7 +210,7 @@ class PixelTest(unittest.TestCase):
         self.assertEqual(west.neighbour_sums[2], west.neighbour_sums[5])
         self.assertEqual((west.peak, east.peak), (2, 2))
         self.assertEqual(east.charge, 250)
-        self.assertEqual(east.time, 16 * 4 + 24 + 10)
+        self.assertEqual(east.time, 16 * (START + 2) + 24 + 10)
 
     def test_full_scale_sums(self):
         positive = event_of("full_scale_positive")
@@ -221,7 +226,7 @@ class PixelTest(unittest.TestCase):
         entry = event.entries[model.pixel_index(15, 16)]
         self.assertEqual(entry & 0xFFFF, 1000)
         self.assertEqual(entry >> 16 & 0xF, 3)
-        self.assertEqual(entry >> 20 & 0xFF, 16 * 5 + 24)
+        self.assertEqual(entry >> 20 & 0xFF, 16 * (START + 3) + 24)
         self.assertEqual(entry >> 28, 0b11)
         word = event.table_words()[model.pixel_index(15, 16) // 2]
         self.assertEqual(word & 0xFFFF_FFFF, entry)
