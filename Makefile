@@ -26,7 +26,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place equivalence check-floorplan early ci ci-flow picture clean FORCE
+.PHONY: all synth unit-counts floorplan pdn place equivalence check-floorplan early ci ci-flow picture clean FORCE
 
 all: place
 
@@ -62,6 +62,15 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	rm -rf $(BUILD)/stages $(BUILD)/hints
 	SYNTH_DIR=$(BUILD) RTL_FILES=$(RTL_FILES) $(SYNTH) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(BUILD)/synth.log || true
+
+# Cell count of each unit, from a synthesis that keeps the units apart
+unit-counts: $(BUILD)/counts/units.txt
+
+$(BUILD)/counts/units.txt: $(BUILD)/synth.sum tools/unit_counts.tcl
+	@mkdir -p $(@D)
+	COUNT_DIR=$(@D) RTL_FILES=$(RTL_FILES) $(UNIT_COUNTS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	python3 flow/unit_counts.py $(@D)/synth.log $(@D)/units.v > $@
+	@cat $@
 
 # ------------------------------------------------------------------------------
 # Layout stages

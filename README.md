@@ -11,7 +11,7 @@ AHB-Lite register slave on a 50 MHz fabric clock.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run place-2 (commit 8ea8aea): three
+The picture shows the placed design of run place-3 (commit 5f18c43): three
 columns of sample and line-buffer macros, one for each sample word, the
 pixel table at the bottom of the third column and the logic in the channels
 and the east region.
@@ -26,14 +26,14 @@ signoff/ipe.toml`) has not been run; CI runs the checks listed under
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock | 106 MHz (9.433 ns), slow corner, 5% OCV, 0.30 ns setup uncertainty | WNS +0.849 ns, TNS 0 after detailed placement, ideal clocks | place-2, 8ea8aea | open: no clock tree, routing or extraction yet |
-| Hold | slow and fast corners, 50 ps uncertainty | -0.607 ns before the clock tree (SRAM input hold) | place-2, 8ea8aea | open |
+| Core clock | 106 MHz (9.433 ns), slow corner, 5% OCV, 0.30 ns setup uncertainty | WNS +1.021 ns, TNS 0 after detailed placement, ideal clocks | place-3, 5f18c43 | open: no clock tree, routing or extraction yet |
+| Hold | slow and fast corners, 50 ps uncertainty | -0.616 ns before the clock tree (SRAM input hold) | place-3, 5f18c43 | open |
 | Port budgets | west 4.2 ns in, east 3.8 ns out, AHB 9.0 ns each way | in the SDC; early sign-off sdc and constrained checks pass | CI | met in the constraints; slack open |
 | Throughput | one event every 4,096 cycles | 4,096 cycles between records in the workload run | bench, CI | met |
 | Latency | exactly 4,096 cycles after the last word | 4,096 minimum and maximum over all runs | bench, CI | met |
-| Cells | about 31,000 | 32,912 at synthesis (7,218 flops), `WINDOW_POSITIONS` = 8 | synth-1, 8ea8aea | met |
+| Cells | about 31,000 | 31,658 at synthesis (6,897 flops) with `WINDOW_POSITIONS` = 7, the value nearest 31,000 | synth-2, 5f18c43 | met |
 | Macros | 13 | 13 | floorplan check | met |
-| Outline | 2:1, long side east-west, 53% at RTL freeze | core 3,145.44 x 1,576.26 um from 53% of the synthesized area | place-2, 8ea8aea | met; frozen at RTL freeze |
+| Outline | 2:1, long side east-west, 53% at RTL freeze | core 3,130.56 x 1,568.70 um, die 3,150.72 x 1,591.38 um, from 53% of the synthesized area | place-3, 5f18c43 | met; not frozen yet |
 | Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as set; floorplan check passes | CI | met at placement |
 | Static IR drop | 2% a rail | not measured | | open |
 | Saturation revision | both revisions signed off | not built | | open |
