@@ -6,6 +6,7 @@
 # Synthesis
 # ------------------------------------------------------------------------------
 SYNTH        = gatesyn tools/synth.tcl
+UNIT_COUNTS  = gatesyn tools/unit_counts.tcl
 REFERENCE    = gatesyn ref
 
 # Timing summary line of the synthesis log
