@@ -121,7 +121,7 @@ The pins are placed by the flow on their edges, found by query.
      - at the mouth of the channels A
    * - rec_*
      - east
-     - whole edge
+     - anywhere on the edge, placed by wire length
    * - h*
      - north
      - above the east region

@@ -132,9 +132,9 @@ arrival at the registers.
      - input delay 4.2 ns of 9.433 ns
    * - rec_*
      - output delay 3.8 ns of 9.433 ns
-   * - h* (AHB)
+   * - h* (AHB, hresetn included)
      - 9.0 ns each way of 20.0 ns
-   * - rst_n, hresetn, scan and test pins
+   * - rst_n, scan and test pins
      - 40% of the clock period each way
 
 3 West edge: sample stream

@@ -1,0 +1,394 @@
+.. ===========================================================================
+.. integration.rst : chip integration notes of the partition
+.. ===========================================================================
+
+================================
+Halfmoon-IPE integration notes
+================================
+
+1 Design
+========
+
+Halfmoon-IPE is a hardened, flat block in IHP SG13G2. It takes the
+pedestal-subtracted sample stream of one camera event on its west edge and
+sends a four-word record of image parameters on its east edge, exactly 4,096
+``clk`` cycles after the event's last sample word. An AHB-Lite slave on the
+north edge holds the thresholds and counters, and the scan and test pins
+stand on the south edge. The block is 3,150.72 x 1,591.38 um, with the core
+at (10.08, 11.34) um, and holds 13 single-port SRAM macros. Its function is
+given in the Halfmoon-IPE partition specification and its pin behaviour in
+the Halfmoon-IPE interface.
+
+The block uses Metal1 to TopMetal1. TopMetal2 is left free for the chip's
+supply straps, which cross the block's TopMetal1 supply stripes.
+
+2 Views
+=======
+
+The views are written from the final routed database by ``make views`` into
+build/handoff/views/, and none of them is kept in the repository. They are
+listed below.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Content
+   * - ipe.gds
+     - layout, with the kit's cell and SRAM layouts merged in
+   * - ipe.lef
+     - abstract with pins, antenna data and the supply stripes
+   * - ipe_slow.lib, ipe_typ.lib, ipe_fast.lib
+     - timing models of the functional mode, one corner each
+   * - ipe.v, ipe.pg.v
+     - final netlist, without and with supply connections
+   * - ipe.spef
+     - parasitics of the final layout
+   * - ipe_func.sdc, ipe_shift.sdc
+     - constraints of each mode as the sign-off reads them
+
+The abstract blocks every layer from Metal1 to TopMetal1 over the whole
+block, so the chip routes over it on TopMetal2 alone. Signals must enter at
+the pins of section 3.
+
+The timing models are written in a session of their own for each corner,
+from the functional constraints without the input driving cell, so that the
+chip's own driver is not counted twice. Their corners are listed below.
+
+.. list-table:: Timing model corners
+   :header-rows: 1
+
+   * - Model
+     - Standard cells
+     - SRAM macros
+   * - ipe_slow.lib
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - ipe_typ.lib
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - ipe_fast.lib
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+
+The kit has no fast SRAM view at -40 C, so the -55 C view stands in at the
+fast corner, as in the block's own sign-off.
+
+The constraint files are written out flat, with every port delay counted
+from a named register clock pin of this layout. They hold for timing the
+block flat, from ipe.v and ipe.spef.
+
+3 Pins
+======
+
+Every signal pin stands on the edge of its port group, as listed below. The
+west and east pins are 0.72 x 0.20 um on Metal3, the north and south pins
+0.20 x 0.72 um on Metal2, at a pitch of 1.68 um or more.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+   * - west
+     - clk, rst_n, smp_valid, smp_start, smp_data[63:0]
+     - 68
+     - Metal3
+     - y 1,078.56 to 1,214.64
+   * - east
+     - rec_valid, rec_first, rec_data[63:0]
+     - 66
+     - Metal3
+     - y 670.32 to 913.92
+   * - north
+     - hclk, hresetn and the AHB-Lite ports
+     - 84
+     - Metal2
+     - x 2,570.88 to 3,143.04
+   * - south
+     - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - 18
+     - Metal2
+     - x 2,570.88 to 3,148.80
+
+The pin order of each edge, with each pin's position and layer, stands in
+views/pin_order/west.txt, east.txt, north.txt and south.txt. West and east
+pins are listed from south to north, north and south pins from west to
+east. The bits of a bus are not in index order along the edge, since the
+pins were placed to shorten the block's own wiring, so the chip must route
+to the listed positions. ``make check-pins`` writes these lists again from
+the final layout and fails if they differ from the kept ones, or if a port
+stands off its edge.
+
+4 Clocks
+========
+
+The block has two clocks, asynchronous to each other. Both run at 25 MHz in
+scan shift.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk
+     - 106 MHz (9.433 ns)
+     - 40 ns
+     - 0.30 ns
+     - 0.05 ns
+   * - hclk
+     - 50 MHz (20.0 ns)
+     - 40 ns
+     - 0.60 ns
+     - 0.05 ns
+
+The block was closed with these uncertainties, so clock jitter at its pins
+must stay within them. The insertion delay from each clock pin to its sinks
+was measured on the routed layout with its extracted parasitics by ``make
+clock-report``. Each sink's arrival is taken midway between its early and
+late arrival, and the table below gives the mean arrival and the spread
+from the earliest to the latest sink.
+
+.. list-table:: Clock insertion delay
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Slow corner, mean (ns)
+     - Slow corner, spread (ns)
+     - Fast corner, mean (ns)
+     - Fast corner, spread (ns)
+   * - clk at registers
+     - 6,704
+     - 2.505
+     - 0.321
+     - 1.069
+     - 0.126
+   * - clk at SRAM clock pins
+     - 13
+     - 1.474
+     - 0.174
+     - 0.630
+     - 0.064
+   * - hclk at registers
+     - 193
+     - 0.490
+     - 0.017
+     - 0.215
+     - 0.006
+
+The port budgets of section 6 count from the mean register arrival, so the
+chip's clock must reach the registers that exchange data with the block
+balanced to that arrival and not to the clock pin. The timing models give
+the insertion delay as their clock tree paths. Their minimum clock tree path
+is that of the SRAM clock pins, which are clocked ahead of the registers
+(0.93 to 1.11 ns at the slow corner and 0.40 to 0.47 ns at the fast corner)
+to cover the SRAMs' input hold. The chip's tree should be balanced to the
+maximum path, which is that of the registers.
+
+5 Resets
+========
+
+Each clock domain has its own active-low reset. Both are asserted
+asynchronously and must be released synchronously to their own clock by
+the chip's reset controller, because the block has no reset synchronizer.
+The release is timed as an input of its clock.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Release budget outside the block
+   * - rst_n
+     - clk
+     - 2 clk cycles
+     - 3.773 ns (40% of the clk period)
+   * - hresetn
+     - hclk
+     - 2 hclk cycles
+     - 9.0 ns, with the AHB-Lite inputs
+
+A domain leaves reset on the first rising edge of its clock after its reset
+rises, and its ports take a transfer from that edge on. A reset of one
+domain leaves the other running. What each reset alone does at the ports is
+given in the Halfmoon-IPE interface, section 5. Both resets must be held
+high while the scan chains shift, because the reset pins of the flip-flops
+are driven from them and the block has no reset bypass in test mode.
+
+6 Port budgets
+==============
+
+Each budget below is the share of the clock period that the chip may take
+outside the block, counted from the mean clock arrival at the block's
+registers. Every minimum input and output delay is 0 ns, so an input may
+change from that arrival on, and no output changes before it.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Scan shift
+   * - smp_valid, smp_start, smp_data
+     - clk
+     - input 4.2 ns
+     - input 16.0 ns
+   * - rec_valid, rec_first, rec_data
+     - clk
+     - output 3.8 ns
+     - output 16.0 ns
+   * - AHB-Lite inputs, hresetn
+     - hclk
+     - input 9.0 ns
+     - input 16.0 ns
+   * - hrdata, hreadyout, hresp
+     - hclk
+     - output 9.0 ns
+     - output 16.0 ns
+   * - rst_n, scan_in[6:0], scan_out[6:0]
+     - clk
+     - 40% of the period each way
+     - 40% of the period each way
+   * - scan_in[7], scan_out[7]
+     - hclk
+     - 40% of the period each way
+     - 40% of the period each way
+   * - scan_en, test_mode
+     - clk and hclk
+     - 40% of each period
+     - 40% of each period
+
+The block was closed with every input driven as by an sg13g2_buf_4 and
+every output loaded with 20 fF. An output can drive up to 64 fF.
+
+7 Power
+=======
+
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply
+pins are TopMetal1 stripes that run north-south over the whole core height
+(y = 10.7 to 1,580.7 um), with VDD and VSS taking turns 25.2 um apart.
+
+.. list-table:: Supply stripes
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Stripes
+     - Width
+     - Pitch
+     - First stripe centre
+   * - VSS
+     - TopMetal1
+     - 62
+     - 4.0 um
+     - 50.4 um
+     - x 22.68 um
+   * - VDD
+     - TopMetal1
+     - 62
+     - 4.0 um
+     - 50.4 um
+     - x 47.88 um
+
+The chip's TopMetal2 straps must run east-west across the stripes and join
+each stripe of their own net by TopVia2 where they cross it. The block's
+static IR-drop figure assumes straps at a pitch of 200 um, VDD and VSS taking
+turns 100 um apart, with the VDD straps at y = 50 + 200k um and the VSS
+straps at y = 150 + 200k um (k = 0 to 7) from the block's south edge. The
+supply is taken as ideal at each crossing of a strap with a stripe of its
+own net, which gives 496 feed points for each net. A sparser or shifted
+strap grid changes the block's drop and must be analysed again.
+
+The block's own static drop is held to 2% of the supply on each rail. That
+share is the block's alone. The chip's drop in its straps, bumps and
+package, down to the feed points, adds to it and must fit the chip's own
+budget.
+
+8 Scan and test
+===============
+
+Every flip-flop of the block is a scan flip-flop, in eight chains, and no
+chain crosses a clock domain. The chains are listed below, with their
+lengths in the final netlist.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flip-flops
+   * - 0 to 6
+     - scan_in[0] to scan_in[6]
+     - scan_out[0] to scan_out[6]
+     - clk
+     - 957, 958, 958, 957, 958, 958, 958
+   * - 7
+     - scan_in[7]
+     - scan_out[7]
+     - hclk
+     - 193
+
+The scan pins act as listed below. In functional operation ``scan_en`` and
+``test_mode`` must be low.
+
+.. list-table:: Test pin behaviour
+   :header-rows: 1
+
+   * - scan_en
+     - test_mode
+     - Behaviour
+   * - 0
+     - 0
+     - functional operation
+   * - 0
+     - 1
+     - capture: flip-flops take their functional inputs, clock gates follow
+       their functional enables
+   * - 1
+     - 0
+     - flip-flops take their scan inputs and SRAM enables are held off, but
+       the clock gates still follow their functional enables, so the chains
+       do not shift whole
+   * - 1
+     - 1
+     - shift: every clock gate is open, SRAM enables are held off
+
+The SRAMs are not reached by the chains and have no built-in self-test, as
+their test ports are tied off. Each ``scan_out`` pin follows the last
+flip-flop of its chain in functional operation too, so it toggles and must
+not be used there.
+
+9 Limits of the block's checks
+==============================
+
+The block's sign-off covers its own layout at the slow and fast corners.
+The following are not checked by the block and are left to the chip.
+
+- The chip's IR drop down to the feed points of section 7, and the current
+  in the chip's straps and vias.
+- Timing at the typical corner. Its model is given for information and
+  power estimates.
+- Scan paths through the timing models, which describe the functional mode
+  only. Scan paths are timed flat, from the netlist, the parasitics and the
+  shift-mode constraints.
+- The difference between the timing models and the sign-off's parasitics.
+  The models come from one extraction of the routed layout, while the
+  sign-off extracts the slow corner with maximum and the fast corner with
+  minimum wire values.
+- The synchronous release of the resets, and clock jitter or skew beyond
+  the uncertainties of section 4.
+- Any timing relation between ``clk`` and ``hclk`` outside the block.
+- The design rules where the chip's TopMetal2 straps and TopVia2 cuts meet
+  the block's stripes.
