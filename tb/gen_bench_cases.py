@@ -158,6 +158,32 @@ def pulses(name, pixels, charge, position=3, amplitude=0, seed=1):
     return image
 
 
+def faint_pair(name, first, second, position_first, position_second, charge_first,
+               charge_second, thresh):
+    """Two faint pulses at different window positions, at low thresholds."""
+    image = Image(name, thresh=thresh)
+    start = model.first_start(model.WINDOW_POSITIONS)
+    for (row, column), position, charge in ((first, position_first, charge_first),
+                                            (second, position_second, charge_second)):
+        for i in range(model.WINDOW_LENGTH):
+            image.samples[model.pixel_index(row, column)][start + position + i] += charge // 4
+    return image
+
+
+def odd_sum_above():
+    """Pixels whose neighbour sums meet the seed threshold exactly, helped by
+    an odd own sum in the row above, so that bit 0 of that sum decides the
+    seed flag. The rows above fall in each of the three row buffers."""
+    position = min(6, model.WINDOW_POSITIONS - 1)
+    start = model.first_start(model.WINDOW_POSITIONS) + position
+    image = Image("odd_sum_above", thresh=threshold(601, 120))
+    for (row, column), above in (((16, 16), (15, 16)), ((17, 6), (16, 6)), ((18, 26), (17, 26))):
+        for i, value in enumerate((25, 25, 25, 26)):
+            image.samples[model.pixel_index(row, column)][start + i] = 125
+            image.samples[model.pixel_index(*above)][start + i] = value
+    return image
+
+
 def uniform(name, value):
     image = Image(name, base=value)
     image.samples = image.baseline()
@@ -165,14 +191,32 @@ def uniform(name, value):
 
 
 # Extreme images of the bench's own: A = 3B with C not zero (not round),
-# moments large enough to need the widest normalization, and a flat image
+# moments large enough to need the widest normalization, bright rows whose
+# normalization is set by a alone (b, c, d and e all zero), and a flat image
 def extreme_images():
     return [
         pulses("tilted_triangle", [(13, 13), (13, 14), (15, 15)], 1000),
         pulses("two_blobs_far", [(1, 1), (1, 2), (2, 1), (30, 30), (30, 29), (29, 30)], 8000),
+        pulses("bright_row", [(16, column) for column in range(13, 20)], 8000),
+        pulses("bright_pairs_apart", [(16, 14), (16, 15), (16, 24), (16, 25)], 8000),
         shower("bright_broad_20deg", 109, (16.0, 14.0), 8.0, 4.0, 20.0, 2000.0, 0.45, 7.5),
         shower("bright_broad_m50deg", 110, (15.0, 13.0), 9.0, 3.5, -50.0, 1900.0, -0.6, 7.0),
         uniform("uniform_25", 25),
+        odd_sum_above(),
+    ]
+
+
+# Charges of a few units keep lambda1 in the hundreds, so the gradient field
+# shows the low bits of d', e' and g that bright images lose in the division
+FAINT_THRESHOLD = threshold(4, 2)
+
+
+def faint_images():
+    return [
+        faint_pair("faint_row", (16, 14), (16, 16), 1, 5, 8, 8, FAINT_THRESHOLD),
+        faint_pair("faint_column", (14, 16), (16, 16), 1, 5, 4, 4, FAINT_THRESHOLD),
+        faint_pair("faint_row_wide", (16, 14), (16, 16), 0, 6, 4, 4, FAINT_THRESHOLD),
+        faint_pair("faint_diagonal", (14, 14), (16, 17), 6, 1, 8, 4, FAINT_THRESHOLD),
     ]
 
 
@@ -205,7 +249,7 @@ def case_sets():
         "fabric_reset": (showers([3, 1]), THRESHOLDS[:6], "cross", True),
         "framing": (showers([4, 5, 6, 7]), THRESHOLDS[:1], "cross", False),
         "images": ([model_case(name) for name in IMAGE_CASES]
-                   + extreme_images(), THRESHOLDS[:1], "own", False),
+                   + extreme_images() + faint_images(), THRESHOLDS[:1], "own", False),
         "thresholds": (showers([0, 1, 2, 3]), THRESHOLDS, "cross", True),
         "ahb": (showers([4, 5]), THRESHOLDS[:1], "cross", False),
         "stream": (showers(range(8)), THRESHOLDS[:6], "cross", False),
@@ -288,9 +332,10 @@ def write_set(path, name, images, thresholds, pairing, cache):
     return len(records)
 
 
-def summary(name, images, thresholds, cache):
+def summary(name, images, thresholds, pairing, cache):
     for image in images:
-        record = model.decode_record(record_of(image, thresholds[0], cache))
+        thresh = image.thresh if pairing == "own" else thresholds[0]
+        record = model.decode_record(record_of(image, thresh, cache))
         print("%-12s %-30s npix %4d seeds %4d size %7d flags %x"
               % (name, image.name, record["npix"], record["seeds"],
                  record["size"], record["flags"]))
@@ -317,7 +362,7 @@ def main(argv=None):
             problems += check_distinct(name, images, thresholds, cache)
         count = write_set(os.path.join(options.output, name + ".hex"), name,
                           images, thresholds, pairing, cache)
-        summary(name, images, thresholds, cache)
+        summary(name, images, thresholds, pairing, cache)
         print("%-12s %d images, %d thresholds, %d records"
               % (name, len(images), len(thresholds), count))
     for problem in problems:

@@ -715,8 +715,11 @@ module ipe_tb;
   // Run: AHB slave
   // -------------------------------------------------------------------------
 
+  localparam int LAG_SWEEP = 32;
+
   task automatic test_ahb();
     logic [7:0] unmapped[6] = '{8'h14, 8'h18, 8'h20, 8'h44, 8'h80, 8'hFC};
+    logic [31:0] value;
     longint c0;
     watchdog_cycles = 30000;
 
@@ -822,6 +825,24 @@ module ipe_tb;
     read_all();
     ahb_write(ADDR_EVENT_COUNT, 32'h0);
     read_all();
+
+    // Reads back to back after every stray word, at phases across the
+    // handshake loop, so that a copy older than the lag window is read
+    for (int i = 0; i < LAG_SWEEP; i++) begin
+      logic [31:0] old_count;
+      int reads;
+      ahb_read(ADDR_STRAY_COUNT, old_count);
+      @(posedge clk);
+      u_driver.idle(i % 5);
+      u_driver.send_stray(1);
+      @(posedge hclk);
+      reads = 0;
+      do begin
+        ahb_read(ADDR_STRAY_COUNT, value);
+        reads++;
+      end while (value == old_count && reads < 2 * LAG_WINDOW);
+      wait_fabric_cycles(i % 17);
+    end
     finish_run(1);
   endtask
 

@@ -6,7 +6,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BUILD_DIR:-build/bench}
 rtl_list=${RTL_LIST:-rtl/files.f}
 jobs=${JOBS:-4}
 mkdir -p "$build"

@@ -1,0 +1,534 @@
+.. ===========================================================================
+.. verification.rst : testbench, checks and coverage of the partition
+.. ===========================================================================
+
+==========================
+Halfmoon-IPE verification
+==========================
+
+1 Design under test
+===================
+
+The partition is verified at its ports against the partition specification
+and the interface specification, with a bit-exact reference model standing
+in for the function. The top-level testbench drives the sample stream, the
+AHB-Lite slave and both resets, and checks every record word, every AHB
+response and every register read. Unit tests, a proof of the clock-domain
+crossing and the reference model's own checks sit below it. The sign-off
+command (``signoff``) builds and runs the testbench, measures coverage and
+draws mutants.
+
+Every figure below comes from the working tree with ``WINDOW_POSITIONS`` = 7
+in the RTL package and in the reference model. The case files of the
+testbench were written by the model at that value.
+
+2 Top-level testbench
+=====================
+
+2.1 Structure
+-------------
+
+The testbench (tb/) is written from the specifications alone. It does not
+reach inside the design, override parameters or write files. Its units are
+listed below.
+
+.. list-table:: Testbench units
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Function
+   * - ipe_tb
+     - clocks (``clk`` from ``+period_ns``, ``hclk`` at 20.0 ns with an
+       unrelated phase), the design, a watchdog and the runs
+   * - ipe_tb_sample_driver
+     - sample words, gaps, stray words and core resets, driven a short skew
+       after the clock edge; random data and start flags while
+       ``smp_valid`` is low
+   * - ipe_tb_framing_model
+     - framing, acceptance and the core counters of the interface
+       specification, section 3; queue of expected records with their
+       cycle 0
+   * - ipe_tb_record_checker
+     - east port: exactly 4,096 cycles from cycle 0 to ``rec_first``, four
+       words, zero data outside records, nothing unknown, quiet during a
+       core reset, and each record equal to the model's for a threshold
+       word allowed at that event
+   * - ipe_tb_ahb_master
+     - pipelined AHB-Lite transfers, wait states inserted by another slave,
+       IDLE and BUSY transfers and fabric resets at any phase
+   * - ipe_tb_ahb_checker
+     - every response (OKAY, two-cycle ERROR, zero ``hrdata`` outside read
+       data phases), the THRESH register, counters within the 20 ``hclk``
+       lag window, STATUS.CORE_RESET and STATUS.THRESH_LOADED
+   * - ipe_tb_pkg
+     - case files, the threshold words in force over time, record fields
+
+A threshold word written by software reaches the core within 20 ``hclk``
+cycles (partition specification, section 9.3). For each event the checker
+therefore accepts the word in force 20 ``hclk`` cycles before cycle 0 and
+any word written after that up to cycle 3, and nothing else. A counter read
+must return a value that the model's counter held within the last 20
+``hclk`` cycles.
+
+2.2 Cases
+---------
+
+Each run reads tests/cases/bench/RUN.hex, written by tb/gen_bench_cases.py
+from the reference model (``python3 tb/gen_bench_cases.py``). A file holds
+the threshold words, the images and one record for each image and threshold
+word that the run can meet. An image is a noise stream of the testbench's
+own (xorshift, one draw a sample) with single samples set over it, or all
+3,072 words, and carries a checksum. The generator refuses a set in which
+neighbouring threshold words, or a mix of two words, give the same record,
+so a record proves which word the event used.
+
+The images are elliptical showers at several angles, lengths, widths,
+brightness and time gradients, the reference model's event cases (section
+3) and images of the testbench's own, listed below.
+
+.. list-table:: Images of the testbench's own (images run)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Image
+     - Purpose
+   * - tilted_triangle
+     - A = 3B with C not zero, which is not round
+   * - two_blobs_far, bright_broad_*
+     - moments that need the widest normalization
+   * - bright_row, bright_pairs_apart
+     - normalization set by a alone, with b, c, d and e zero
+   * - uniform_25
+     - every pixel equal
+   * - odd_sum_above
+     - three pixels whose neighbour sum meets the seed threshold exactly
+       with the help of an odd own sum in the row above, one for each row
+       buffer
+   * - faint_row, faint_column, faint_row_wide, faint_diagonal
+     - charges of 4 to 8 at thresholds 4 and 2, so that lambda1 is in the
+       hundreds and the gradient shows the low bits of d', e' and g
+
+2.3 Runs
+--------
+
+The runs are the ``plusargs`` entries of design.json. Each ends with
+``BENCH PASS`` only when no check failed and a stated least number of
+records matched the model.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 20 64 16
+
+   * - Run
+     - Stimulus and checks
+     - Records
+   * - workload
+     - six showers back to back at the 4,096-cycle interval with registers
+       polled; every interval between records must be 4,096 cycles
+       (throughput figure, power activity)
+     - 6
+   * - core_reset
+     - core resets in mid-event, mid-record (word 0 and word 2), at ten
+       points of the processing schedule, for 200 cycles while the counters
+       are read, swept across the handshake period, inside a fabric reset,
+       and with the fabric held in reset (default thresholds must be used);
+       a start word or an AHB access in the first cycle after each reset
+     - 9
+   * - fabric_reset
+     - fabric resets during write and read data phases, during an ERROR
+       response, swept across the handshake period and across cycle 0 of an
+       event while showers stream; an access in the first cycle after each
+     - 7
+   * - framing
+     - stray words, gaps inside events, an event 4,095 cycles after the
+       accepted one (dropped) and events 4,096 to 4,099 apart (accepted),
+       a start word inside an event and in place of word 3,072, an idle gap
+       over 8,192 cycles
+     - 10
+   * - images
+     - the 53 images of section 2.2, each at its own threshold word
+     - 53
+   * - thresholds
+     - threshold writes well before cycle 0, inside the capture window, at
+       cycle 0, in cycles 0 to 3, after cycle 3, back to back, and a byte
+       write that must change nothing
+     - 8
+   * - ahb
+     - reset values, write then read, every ``hsize``, unmapped addresses,
+       undecoded ``haddr[1:0]``, writes to read-only registers, IDLE, BUSY
+       and another slave's wait states; counters after traffic; then 32
+       stray words, each followed by back-to-back reads of STRAY_COUNT at a
+       different phase of the handshake loop, so that a copy older than the
+       lag window is read
+     - 1
+   * - stream seed 1, 2
+     - 40 random steps: events on time, early and late, partial events,
+       stray words, core resets at any point, gaps; on the fabric side
+       writes, reads, bad sizes and addresses, fabric resets
+     - 1
+
+2.4 Commands
+------------
+
+The testbench is run by the sign-off command, ``signoff run
+signoff/ipe.toml --only lock,design,bench``, or alone by ``bash tb/run.sh
+[RUN ...]``, which builds it in the simulator and prints each run's verdict,
+time and figures (``BUILD_DIR`` moves its build folder). The case files are
+rewritten by ``python3 tb/gen_bench_cases.py`` whenever the reference model
+or ``WINDOW_POSITIONS`` changes.
+
+3 Reference model
+=================
+
+The reference model (model/) computes one event bit for bit as the partition
+specification defines it, from the samples to the four record words, with
+every intermediate, and checks each stated register width. Its port model
+runs framing, acceptance, resets and counters cycle by cycle. Its event
+cases stand in tests/cases/ with an index, and ``python3
+tests/model/test_model.py`` runs its self-checks (46 passed, 0 failed).
+
+4 Unit tests
+============
+
+Each unit test builds its units alone in the simulator, with the kit's SRAM
+models where the unit has macros, and checks them against a reference of its
+own or the reference model. The results below are from one run of each
+script.
+
+.. list-table:: Unit tests
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Script
+     - Units and checks
+     - Result
+   * - tests/unit/sweep/run.sh
+     - window-sum and neighbour-sum units with line buffers and pixel table:
+       lint, then the pixel-table entries of the model's event cases and of
+       random events, and the cycle of the last table write
+     - 76 passed, 0 failed
+   * - tests/unit/cleaning/run.sh
+     - cleaning and moment units: lint, directed and 12 random events
+       against an own reference; a reference with the row shift on the
+       wrong rows must be rejected
+     - 40,328 passed, 0 failed; corrupted reference rejected (807
+       mismatches)
+   * - tests/unit/parameters/run.sh
+     - parameter unit against 723 vectors from the model's microprogram,
+       and the program length against its slot
+     - 726 passed, 0 failed; done 1,072 cycles after start (slot 1,319)
+   * - tests/unit/control/run.sh
+     - lint of the control units and the crossing halves; sample writer,
+       sequencer and AHB registers
+     - 21, 337,234 and 53 passed, 0 failed
+
+5 Proof of the crossing
+=======================
+
+tests/formal/run.sh proves the handshake between the domains with both
+halves and their synchronizers. Each domain clock is a free choice of a
+global clock, the resets are free, and every signal that crosses is seen
+through a view that makes a sample free on every bit while the signal is
+unsettled, which covers metastability and skew between bits. The safety
+task proves that no mixed threshold word is used, that a status copy is
+taken only while settled, that the counters read zero while the core is
+seen in reset and that no status from before the latest core reset is
+shown. The delivery task proves that a written word reaches the core within
+20 quiet ``hclk`` cycles, and the cover task reaches the main sequences. The
+safety task passed in 22 s on the present RTL. The delivery task was
+stopped undecided after 20 minutes in that run, and the cover task was not
+run, so neither counts here.
+
+The proof also answers three surviving mutants that the top-level
+simulation cannot see (section 7). For each, the RTL was copied with the
+mutant written in by hand and the safety task run on the copy.
+
+.. list-table:: Crossing mutants in the safety proof
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Mutant
+     - Result of the safety task
+   * - status bundle loaded in every IDLE step instead of in COMMIT
+     - fails at step 50: a status copy taken while the bundle changes
+   * - no settle after the core is seen leaving reset
+     - fails at step 38: a stale synchronizer sample is used
+   * - CONFIRM_LOW goes to LOAD without a second low sample
+     - fails at step 52: a stale synchronizer sample is used
+
+6 Coverage
+==========
+
+``signoff run signoff/ipe.toml --only coverage`` runs every testbench run
+on the RTL with line and branch coverage. All 1,098 lines (100%) and 500 of
+503 branches (99.4%) are reached, against 90% each. No exclusion is used.
+The three branches that are not reached are listed below.
+
+.. list-table:: Branches not reached
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Place
+     - Reason
+   * - ipe_handshake_fabric, ``acknowledge_seen ? WAIT_LOW : LOAD``, then
+       arm
+     - the acknowledge rises between two low samples only through a
+       metastable first sample, which the simulation does not model; the
+       crossing proof covers it
+   * - ipe_parameters, ``length_clipped ? 16'hFFFF``
+     - no image reaches the clip: the standard deviation along an axis of a
+       set of diameter D is at most D / 2, and the diameter of the array is
+       41.4 pitches, so length stays below 21,190 (1/1,024 pitch)
+   * - ipe_parameters, ``width_clipped ? 16'hFFFF``
+     - width is at most length (lambda2 is at most lambda1)
+
+7 Mutants
+=========
+
+7.1 Draws
+---------
+
+``signoff run signoff/ipe.toml --only lock,design,bench,goals,mutants -j 6
+[--seed N]`` draws 30 mutants over all modules and 20 in control logic, and
+runs every testbench run on each. The bars are 85% of the first group and
+70% of the second. A mutant proved to change no output is replaced, and one
+set aside by rule is redrawn. The table gives the draws on the present
+testbench. Before the changes of section 7.2 the default draw caught 27 of
+30 and 16 of 20.
+
+.. list-table:: Mutant draws
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Result
+   * - default
+     - 28 of 30
+     - 16 of 20
+     - pass
+   * - ``--seed 2``
+     - 28 of 30
+     - 18 of 20
+     - pass
+   * - ``--seed 3``
+     - 25 of 30
+     - 19 of 20
+     - fail, 83.3% against 85%
+   * - ``--seed 1``
+     - 24 of 30
+     - 15 of 20
+     - fail, 80% against 85%
+
+The ``--seed 3`` and ``--seed 1`` draws miss the first bar by one and two
+mutants. Their survivors in the first group cannot be seen at the ports
+(section 7.3), so no better test exists for them and both draws stay below
+the bar.
+
+7.2 Survivors answered by tests
+-------------------------------
+
+The survivors below were killed by tests added to existing runs. Each kill
+was first shown with the mutant's simulation on the new cases, and then by
+the draw of section 7.1.
+
+.. list-table:: Survivors killed
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Draw, no.
+     - Mutant
+     - Test
+   * - default 4
+     - ipe_parameters: bit 3 of the stored d' forced to 1 in every
+       parameter cycle, which also forces bit 3 of the stored ``|g|``
+     - faint images (images run): with lambda1 in the hundreds, 8 more in
+       ``|g|`` moves the gradient (faint_row gives 0x1FE against 0x1FD)
+   * - 1, 97
+     - ipe_parameters: size register follows Y in every cycle, so the
+       normalization ignores a + b
+     - bright_row and bright_pairs_apart (images run): a alone sets s = 6
+       and 8; the mutant leaves length, width and theta wrong
+   * - 2, 98
+     - ipe_handshake_fabric: two settle cycles after every LOAD
+     - lag sweep of the ahb run: STRAY_COUNT read older than 20 ``hclk``
+       cycles
+   * - 2, 105
+     - ipe_handshake_fabric: settle counter decrements without end, so the
+       loop stalls three cycles at every step
+     - lag sweep of the ahb run
+   * - 3, 21
+     - ipe_neighbor_sum: bit 0 of the own sum at position 6 read from the
+       row above lost in one row buffer
+     - odd_sum_above (images run): the seed flag of one pixel changes
+   * - 3, 102
+     - ipe_handshake_fabric: no settle after the core is seen leaving reset
+     - ahb run, after the lag sweep was added
+
+7.3 Survivors that cannot be seen at the ports
+----------------------------------------------
+
+The survivors below change no port in functional mode, or change one only
+through effects that the zero-delay simulation cannot show. Each is argued
+from the RTL and, where marked, shown by simulation or by the crossing
+proof. They are not counted as caught.
+
+.. list-table:: Survivors argued
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Draw, no.
+     - Mutant
+     - Reason
+   * - default 19; 2, 16; 3, 14; 3, 92
+     - one or all clock gates held open in functional mode (window-sum or
+       moment gate, or every gate, or the moment enable stuck at 1)
+     - Power only. Every gated unit holds or clears its own state from its
+       start pulse and its pipelines drain to zeros, so an open gate leaves
+       every register that another unit reads unchanged. Shown by all nine
+       runs passing with every gate open (default draw, mutant 100 with
+       ``test_mode`` high).
+   * - default 100
+     - ``scan_en`` taken as 1 in ``scan_en & test_mode``
+     - Differs only with ``test_mode`` high and ``scan_en`` low, which is
+       not functional mode (interface specification, section 2.1). Even
+       then it only holds every gate open: all nine runs pass with the
+       mutant on and ``test_mode`` high.
+   * - default 29
+     - ipe_parameters: the value loaded into the round test's C flag
+       inverted, in every load cycle
+     - Equivalent. The mutant also inverts the flag in each of the 39 load
+       cycles after the C capture (program steps 21 to 59), an odd number,
+       so the flag ends equal to the design's before the record is loaded.
+       A core reset clears both. The round and tilted images pass with the
+       mutant on.
+   * - default 94
+     - ipe_handshake_core: the status bundle loaded in every IDLE step
+       instead of in COMMIT
+     - In simulation the fabric only gets counters a few cycles fresher,
+       which the interface specification allows. The fault is a bundle
+       that changes while the fabric samples it, which the crossing proof
+       catches (section 5).
+   * - default 102; 2, 102
+     - ipe_parameters: the width clip flag never loaded, or loaded in every
+       load cycle
+     - Not loaded: the clip cannot be reached (section 6). Loaded every
+       cycle: the last load is the mean time division, whose quotient is at
+       most 16 x 184, so bit 16 is 0 there as in the design.
+   * - default 103
+     - ipe_window_sum: ``slot_valid`` without reset
+     - After a core reset in the sweep the stale flag presents one slot at
+       the first gated edge, before ``sweep_start``. It is slot (0, 0) with
+       the reset sums of zero: it writes zeros to column 0 of row buffer 0,
+       which row 0 of the sweep rewrites before rows 1 and 2 read it, and
+       gives no pixel.
+   * - 2, 12
+     - ipe_sequencer: the sweep gate enable without reset
+     - Differs only while ``rst_n`` is low and in the first cycle after,
+       when the gated units are in reset or idle and the pixel-table port
+       that it selects has no enable.
+   * - 2, 104
+     - ipe_cleaning: ``pair_last`` with every pair of the third pass
+     - The third pass sends its 512 pairs in consecutive cycles, whatever
+       the image, so the moment unit's finishing count restarts on each and
+       runs from the last pair as in the design.
+   * - 3, 7
+     - ipe_sync: output of the fabric's core-running synchronizer without
+       reset
+     - It takes the reset value of its first stage at the first edge of a
+       fabric reset, and every register that reads it is held in reset
+       until then.
+   * - 3, 17
+     - ipe_handshake_fabric: CONFIRM_LOW goes to LOAD without a second low
+       sample
+     - The second sample guards against a metastable first one, which the
+       simulation does not model; the crossing proof fails with the
+       mutant (section 5).
+   * - 3, 29; 3, 30
+     - moment accumulator low part, and the lambda1 zero flag, without
+       reset
+     - Both are cleared or loaded in every event before they are read
+       (first pair of the third pass, gradient capture).
+   * - 1, 4
+     - ipe_parameters: the no-spread flag also loaded with T + m = 0
+     - T + m = 0 with a + b > 0 needs a' = b' = c' = 0 under a shift set by
+       ``|d|`` or ``|e|`` of at least 2^29 (a + b). Since d^2 is at most Q^2 var(t) a
+       (and e^2 at most Q^2 var(t) b), that needs Q above 2^23, beyond 1,024
+       pixels of 8,188.
+   * - 1, 7; 1, 9
+     - SRAM wrappers: ``~scan_en`` taken as 1
+     - Differs only with ``scan_en`` high, in shift mode.
+   * - 1, 20; 1, 22
+     - gradient clip flag inverted in its register (reset value 1), and the
+       event threshold copy without reset
+     - Both are loaded by every parameter program before the record is
+       loaded.
+   * - 1, 29
+     - bit length of Y wrong for values below 2^15
+     - Only sizes above 30 bits change the normalization.
+   * - 1, 99
+     - ipe_handshake_fabric: no settle after the core is seen leaving reset
+     - Stale synchronizer samples only; the crossing proof fails with the
+       mutant (section 5).
+   * - 1, 101; 1, 103
+     - size copy loaded in every parameter cycle but the last load, and the
+       sign of e' in every cycle but its capture
+     - The moment sums are stable during the parameter slot, and the sign
+       of Y last changes in step 32, so both end equal to the design's.
+   * - 1, 102
+     - the width clip flag loaded in every load cycle
+     - As for the default draw's 102.
+   * - 1, 111
+     - ipe_sample_writer: the registered start flag without reset
+     - It is read only with the registered valid flag, which is reset and
+       loaded on the same edge.
+
+8 Figures
+=========
+
+The testbench prints its figures on ``FIGURE`` lines, which the sign-off
+command collects. The figures below are from the default mutant draw's
+bench step (``signoff run signoff/ipe.toml --only
+lock,design,bench,goals,mutants -j 6``).
+
+.. list-table:: Figures
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Figure
+     - Value
+     - Source
+   * - Interval between records at full rate
+     - 4,096 cycles
+     - workload run, every interval of six events
+   * - Latency, last sample word to ``rec_first``
+     - 4,096 cycles
+     - minimum and maximum over all nine runs (140 records)
+   * - Simulation time of all runs
+     - 1.9 s
+     - sum of the nine runs' wall times (0.02 to 0.42 s each)
+   * - Bench step of the sign-off command
+     - 19 s
+     - build and all runs
+
+The interval of 4,096 cycles at 106 MHz is 25.9 kHz.
+
+9 What is not verified
+======================
+
+The following was not run or cannot be seen by the checks above:
+
+- the testbench on the synthesized and final netlists (``gatesim``), which
+  needs the layout's netlists;
+- the saturation revision, which exists only as a case set of the reference
+  model (tests/cases/saturation/);
+- scan shift, since the chains exist only in the stitched netlist
+  (tests/scan/ holds its own check), and the clock gates' test enable;
+- metastability and skew at the crossing, which the top-level simulation
+  does not model and the crossing proof covers;
+- power, timing and everything after synthesis;
+- ``WINDOW_POSITIONS`` other than the value in the package; the case files
+  must be rewritten when it changes.
+
