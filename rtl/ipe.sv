@@ -541,7 +541,7 @@ module ipe
 
   // Parameter slot
   always_ff @(posedge clk) begin
-    if (rst_n && param_done) begin
+    if (param_done) begin
       assert (phase <= 13'(PARAM_END));
     end
   end
