@@ -662,7 +662,28 @@ word, so an event never uses a pair that software did not write.
 The handshake recovers from a reset of either side at any point. The
 fabric's acknowledge synchronizer resets to the busy state, so a new request
 waits for a real acknowledge low. The crossing copies of both bundles are
-loaded only on handshake edges.
+loaded only on handshake edges. A proof of the crossing with both resets
+free (tests/formal/) showed that these rules alone are not enough, and the
+following ones complete them:
+
+- Each bundle carries a valid flag. A bundle register changes only while
+  its flag has been low for a whole cycle, and the receiving side uses a
+  captured bundle one cycle after the capture and only if its flag was set.
+  Otherwise a request left over from a reset could capture a word while it
+  changes.
+- The fabric starts a new request only after it has seen the acknowledge
+  low in two successive cycles, since one low sample can be a metastable
+  sample of a stale acknowledge.
+- After taking an acknowledge, and after it sees the core leave reset, the
+  fabric ignores its acknowledge synchronizer for two cycles, so that a
+  sample from before can no longer be in it.
+- The core raises its acknowledge only while it still sees the request.
+  Without this rule and the previous one the two sides can stay one request
+  apart and never commit a threshold word.
+
+The delivery bound of 20 ``hclk`` cycles holds for the specified clocks,
+which give two or three ``clk`` edges in every ``hclk`` cycle. With a slower
+core clock delivery can take longer; the safety rules hold for any ratio.
 
 The core keeps a flag, cleared by core reset and set by the first threshold
 capture after it. While it is clear, the event snapshot takes the default
@@ -670,10 +691,11 @@ thresholds, so an event that arrives before the fabric leaves reset is
 cleaned with the defaults.
 
 A synchronized copy of the core's reset state tells the fabric when the core
-is in reset. From a core reset until the fabric has loaded a status bundle
-that the core captured after that reset, the status register shows the core
-in reset and the counters read zero, so a counter never shows a value from
-before the latest core reset once that reset has been seen.
+is in reset. The status bundle's valid flag is cleared by core reset. From
+the moment the fabric sees the core in reset until it takes a status bundle
+marked valid, the status register shows the core in reset and the counters
+read zero, so a counter never shows a value from before the latest core
+reset once that reset has been seen.
 
 10 Memories
 ===========
