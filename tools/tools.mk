@@ -17,6 +17,10 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 # ------------------------------------------------------------------------------
 PNR          = laypnr -exit -no_splash -threads $(NUM_THREADS)
 
+# Procedures for the steps that the layout scripts take from laypnr beyond
+# OpenROAD's commands
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
