@@ -3,14 +3,27 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 
 set platform $::env(PLATFORM_DIR)
 set macros   $::env(MACROS)
 
-# The SRAM views are run-time copies with a corrected output limit.
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $::env(VIEW_DIR)/${macro}_slow_1p08V_125C.lib
+# The SRAM views are run-time copies with a corrected output limit. Stages
+# from the clock tree on time the slow and the fast corner together.
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        set views [dict get $corner_views $corner]
+        read_liberty -corner $corner $platform/lib/sg13g2_stdcell_${views}.lib
+        foreach macro $macros {
+            read_liberty -corner $corner $::env(VIEW_DIR)/${macro}_[dict get $corner_macro_views $corner].lib
+        }
+    }
+} else {
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    foreach macro $macros {
+        read_liberty $::env(VIEW_DIR)/${macro}_slow_1p08V_125C.lib
+    }
 }
 
 if {[info exists ::env(CHECKPOINT_IN)]} {

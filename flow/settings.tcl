@@ -64,3 +64,81 @@ set dont_use_cells {
     sg13g2_ebufn_*
     sg13g2_einvn_*
 }
+
+# ------------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------------
+# Liberty corner of the cells and of the SRAM views, by corner name
+set corner_views {
+    slow  slow_1p08V_125C
+    fast  fast_1p32V_m40C
+}
+set corner_macro_views {
+    slow  slow_1p08V_125C
+    fast  fast_1p32V_m55C
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too.
+set cts_cluster_size      8
+set cts_max_skew          0.25
+set cts_buffer_distance   120.0
+set cts_max_capacitance   0.045
+set reset_layers          Metal4-Metal5
+# SRAM clocks lead the mean register clock at the slow corner. Tap nets are
+# ranked with a delay for the tap chain and its wire, and the best few tried.
+# A tap chain has one cell for each stretch of its way.
+set macro_clock_lead      1.2
+set macro_clock_buffer    sg13g2_buf_8
+set macro_clock_inverter  sg13g2_inv_8
+set macro_tap_delay       0.10
+set macro_tap_delay_per_um 0.0006
+set macro_tap_radius      1000.0
+set macro_tap_trials      10
+set macro_tap_tolerance   0.08
+set macro_tap_stretch     150.0
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+set setup_margin          0.05
+set hold_margin           0.10
+# Percent of the load and slew limits kept in hand for the maximum-RC
+# extraction of the slow corner
+set load_margin           15
+set slew_margin           10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Share of each layer's tracks held back in global routing. Metal2 carries
+# the pin access of every row, so it is held back most.
+set route_layer_adjustments {
+    Metal2  0.25
+    Metal3  0.15
+    Metal4  0.10
+    Metal5  0.10
+}
+set antenna_diode         sg13g2_antennanp
+set antenna_margin        30
+set route_seed            0
+set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------------------
+set eco_rounds            3
+# Load limit of the constraints, held on the tree nets that the repairs skip
+set load_limit            0.064
+set split_buffer          sg13g2_buf_8
+set eco_split_passes      3
+set eco_setup_margin      0.05
+set eco_hold_margin       0.03
+# SRAM clock lead on the routed design, and the estimates that keep a moved
+# tap's tree net under the load limit
+set routed_clock_lead     1.1
+set tap_rounds            3
+set tap_wire_capacitance  0.0002
+set tap_pin_capacitance   0.010
