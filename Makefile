@@ -190,8 +190,17 @@ $(POWER_SOURCES): $(FINAL).odb flow/power_sources.py
 # command on the routed layout.
 SIGNOFF_JOBS ?= 8
 
+# The project's own checks on the final layout and netlist follow: clock
+# insertion, skew and SRAM lead, pin order, the scan flush and the four-state
+# reset run. Each is run even when an earlier one fails.
 signoff: $(FINAL).gds $(POWER_SOURCES)
-	signoff run $(SIGNOFF_FILE) -j $(SIGNOFF_JOBS)
+	@status=0; \
+	signoff run $(SIGNOFF_FILE) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-pins || status=1; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(FINAL).v || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks

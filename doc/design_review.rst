@@ -112,14 +112,19 @@ testbench runs (tb/, ``+test=NAME``), the reference model checks
      - High
      - Detection at the macro pins of channel A in columns 0 and 2, free
        sites and clock-leaf fanout reserved there.
-     - unloaded read-data count of the base synthesis; saturation revision
-       flow (not built yet)
+     - unloaded read-data count of the base synthesis: 36 read-data bits of
+       the column 0 macro and 36 of the column 2 macro in each bank have no
+       capture register, so the revision adds them beside the pins; free
+       sites and clock-leaf fanout beside those pins are not measured yet;
+       saturation revision flow (not built yet)
    * - R12
      - SRAM hold was read at an 8 ps clock slew; at a realistic slew it is
        about 1.1 ns and the clock lead fell short.
      - Low
      - Macro clocks planned 1.0 ns early (slow) and at least 0.35 ns (fast).
-     - hold at the macro pins after clock tree synthesis (not built yet)
+     - sign-off hold at the slow and fast corners on the routed runs
+       full-1 and full-2, macro pins included; ``make clock-report`` on
+       full-2 (leads 0.96 to 1.26 ns slow, 0.41 to 0.53 ns fast)
    * - S1
      - The hexagonal grid was undefined: a seed at row 1, column 5 and a
        candidate at row 0, column 6 are neighbours only if odd rows are
