@@ -76,3 +76,10 @@ min = 4096
 [[goal]]
 figure = "bench_max_record_latency_max_cycles"
 max = 4096
+
+# Outline fixed at RTL freeze: 53% utilization of the synthesized cells and the
+# 13 macros, core 3,130.56 x 1,568.70 um, die 3,150.72 x 1,591.38 um (5,013,993 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 5013000
+max = 5015000
