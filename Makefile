@@ -191,8 +191,8 @@ $(POWER_SOURCES): $(FINAL).odb flow/power_sources.py
 SIGNOFF_JOBS ?= 8
 
 # The project's own checks on the final layout and netlist follow: clock
-# insertion, skew and SRAM lead, pin order, the scan flush and the four-state
-# reset run. Each is run even when an earlier one fails.
+# insertion, skew and SRAM lead, pin order, the scan flush, the four-state
+# reset run and the crossing proof. Each is run even when an earlier one fails.
 signoff: $(FINAL).gds $(POWER_SOURCES)
 	@status=0; \
 	signoff run $(SIGNOFF_FILE) -j $(SIGNOFF_JOBS) || status=1; \
@@ -200,6 +200,7 @@ signoff: $(FINAL).gds $(POWER_SOURCES)
 	$(MAKE) check-pins || status=1; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) formal || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
