@@ -25,6 +25,7 @@ export VIEW_DIR := $(BUILD)/views
 include tools/tools.mk
 include tools/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth unit-counts floorplan pdn place cts route final gds signoff equivalence check-floorplan early ci ci-flow picture clean FORCE
