@@ -1,0 +1,31 @@
+# ===========================================================================
+# ipe_eco.toml : sign-off configuration of the saturation revision
+# ===========================================================================
+
+include = ["signoff/ipe.limits.toml", "signoff/ipe_power_sources.toml", "signoff/ipe_common.toml"]
+design  = "build/eco/src/design.json"
+
+# ---------------------------------------------------------------------------
+# Build results
+# ---------------------------------------------------------------------------
+# The netlist is the patched RTL synthesized anew, so that equiv proves the
+# revision's layout against the changed function.
+[files]
+synth = "build/eco/synth.v"
+def   = "build/eco/5_final.def"
+gds   = "build/eco/5_final.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen base
+# ---------------------------------------------------------------------------
+[frozen]
+start = "build/ipe/13_final.def"
+keep  = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max    = 250
+
+[[goal]]
+figure = "cells_moved"
+max    = 400
