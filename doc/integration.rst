@@ -25,36 +25,88 @@ supply straps, which cross the block's TopMetal1 supply stripes.
 2 Views
 =======
 
-The views are written from the final routed database by ``make views`` into
-build/handoff/views/, and none of them is kept in the repository. They are
-listed below.
+2.1 Revisions
+-------------
+
+The block is handed off in two revisions with one outline and one pin
+placement. The base revision is the routed database of the main flow. The
+saturation revision (Halfmoon-IPE partition specification, section 12) is
+an ECO of that database, with the outline, pins, macros, clock tree and
+supply grid of the base. Each revision's views are written from its own
+final database by make, as listed below, and none of them is kept in the
+repository.
+
+.. list-table:: Revisions and their views
+   :header-rows: 1
+
+   * - Revision
+     - Final database
+     - Make target
+     - Views
+   * - base
+     - build/ipe/13_final
+     - ``make views``
+     - build/handoff/base/
+   * - saturation
+     - build/eco/5_final
+     - ``make views REVISION=eco`` (or ``make views-eco``)
+     - build/handoff/eco/
+
+Every view of a revision is written again when the content of its database
+changes. ``make views`` ends with the checks of section 2.5, which ``make
+check-views`` (with ``REVISION=eco`` for the saturation revision) runs
+alone on the views as they stand. ``make clock-report`` and ``make
+check-pins`` take ``REVISION`` in the same way.
+
+2.2 View files
+--------------
+
+Each views folder holds the files below. The timing models, the abstract,
+the parasitics and the constraints are written by the router, one session
+for each file.
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 46 30
 
    * - File
      - Content
+     - Source
    * - ipe.gds
      - layout, with the kit's cell and SRAM layouts merged in
+     - copy of the final GDS
    * - ipe.lef
      - abstract with pins, antenna data and the supply stripes
+     - final database
    * - ipe_slow.lib, ipe_typ.lib, ipe_fast.lib
      - timing models of the functional mode, one corner each
+     - final database, one corner and its parasitics loaded
    * - ipe.v, ipe.pg.v
      - final netlist, without and with supply connections
-   * - ipe.spef
-     - parasitics of the final layout
+     - copies of the final netlists
+   * - ipe_max.spef, ipe_nom.spef, ipe_min.spef
+     - parasitics at the maximum, nominal and minimum RC corner
+     - extraction of the final database
    * - ipe_func.sdc, ipe_shift.sdc
-     - constraints of each mode as the sign-off reads them
+     - constraints of each mode, written out flat
+     - final database, three corners loaded
+   * - ipe.pin_order
+     - pin order of the four edges (section 3)
+     - final DEF
 
 The abstract blocks every layer from Metal1 to TopMetal1 over the whole
 block, so the chip routes over it on TopMetal2 alone. Signals must enter at
 the pins of section 3.
 
-The timing models are written in a session of their own for each corner,
-from the functional constraints without the input driving cell, so that the
-chip's own driver is not counted twice. Their corners are listed below.
+2.3 Corners
+-----------
+
+Each timing model is written in a session of its own, in which only its
+corner's libraries and parasitics are loaded. With several corners in one
+session, every model would take the slow corner's clock-to-output delay and
+hide hold misses at the chip level. The models are written from the
+functional constraints without the input driving cell, so that the chip's
+own driver is not counted twice. Their corners are listed below.
 
 .. list-table:: Timing model corners
    :header-rows: 1
@@ -62,22 +114,99 @@ chip's own driver is not counted twice. Their corners are listed below.
    * - Model
      - Standard cells
      - SRAM macros
+     - Parasitics
    * - ipe_slow.lib
      - 1.08 V, 125 C
      - 1.08 V, 125 C
+     - ipe_max.spef
    * - ipe_typ.lib
      - 1.20 V, 25 C
      - 1.20 V, 25 C
+     - ipe_nom.spef
    * - ipe_fast.lib
      - 1.32 V, -40 C
      - 1.32 V, -55 C
+     - ipe_min.spef
 
 The kit has no fast SRAM view at -40 C, so the -55 C view stands in at the
 fast corner, as in the block's own sign-off.
 
-The constraint files are written out flat, with every port delay counted
-from a named register clock pin of this layout. They hold for timing the
-block flat, from ipe.v and ipe.spef.
+The kit's extraction rules hold a nominal model only. ipe_nom.spef is the
+extraction of the final database with these rules. ipe_max.spef and
+ipe_min.spef are the same file with every capacitance value multiplied by
+1.12 and 0.88, which are the RC corners of the block's sign-off. Resistance
+is the same in all three files, and all three keep a capacitance unit of
+1 pF.
+
+2.4 Constraints
+---------------
+
+Each mode's constraint file is written from the final database after that
+mode's constraints of the repository have been read, with the slow,
+typical and fast corners and their parasitics loaded. It holds SDC commands
+only, with object queries (``get_ports``, ``get_pins``, ``get_clocks`` and
+``current_design``) as their sole command substitutions. No script is
+sourced and no variable is used, and make fails when a written file holds
+anything else.
+
+The clocks, uncertainties, derates, case analysis, crossing exceptions,
+output loads and the design's capacitance limit are those of the
+repository's constraints. Every input is driven by an sg13g2_buf_4 with no
+library named, so that a session of each corner takes the cell from its
+own library. The port delays count from the clock pin of one register of
+this layout (``-reference_pin``), the register whose clock arrival is
+nearest the mean register arrival of its clock at all three corners at
+once. The block's sign-off picks that register at each corner alone, so the
+port budgets of these files can differ from the sign-off's by the spread
+between those registers.
+
+The files serve to time the block flat, from ipe.v and the SPEF of each
+corner, or to check the timing models. They name register pins of their
+own revision and do not apply to the other.
+
+2.5 Checks
+----------
+
+``make check-views`` fails unless all of the following hold.
+
+- Every file of section 2.2 is present and not empty.
+- The revision's final database is unchanged since its views were written.
+- Each timing model has its corner's nominal voltage, and every
+  clock-to-output arc is longer in ipe_slow.lib than in ipe_typ.lib and
+  longer there than in ipe_fast.lib, read at a clock slew of 0.1 ns and an
+  output load of 20 fF.
+- The pins of ipe.lef are the ports of ipe.pg.v, and its signal pins are
+  the ports of ipe.v.
+- The net capacitance of ipe_max.spef and ipe_min.spef is 1.12 and 0.88
+  times that of ipe_nom.spef, in a unit of 1 pF.
+- Both constraint files pass the check of section 2.4.
+
+``make views`` also fails when the pin order of the final DEF differs from
+the committed lists of section 3.
+
+The checks gave the results below on the base revision, with ``make views``
+on the database build/ipe/13_final (SHA-256 of 13_final.odb beginning
+734cb89e206d). The whole target took 21 s with two jobs, each file 1 to 5 s.
+
+.. list-table:: View checks, base revision
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - files
+     - 13 of 13 present
+   * - clock-to-output arcs
+     - 432 arcs on 108 outputs, slow > typical > fast
+   * - abstract pins
+     - 236 signal pins equal to the ports of ipe.v, 238 with VDD and VSS
+       equal to those of ipe.pg.v
+   * - constraint files
+     - 726 commands each, no Tcl beyond object queries
+   * - pin order
+     - 236 signal pins, equal to the committed lists
+
+The saturation revision's views have not been written, as its database
+does not exist yet.
 
 3 Pins
 ======
@@ -115,14 +244,21 @@ west and east pins are 0.72 x 0.20 um on Metal3, the north and south pins
      - Metal2
      - x 2,570.88 to 3,148.80
 
-The pin order of each edge, with each pin's position and layer, stands in
-views/pin_order/west.txt, east.txt, north.txt and south.txt. West and east
-pins are listed from south to north, north and south pins from west to
-east. The bits of a bus are not in index order along the edge, since the
-pins were placed to shorten the block's own wiring, so the chip must route
-to the listed positions. ``make check-pins`` writes these lists again from
-the final layout and fails if they differ from the kept ones, or if a port
-stands off its edge.
+The pin counts, layers and spans above were read from the base revision's
+final DEF by ``make views``. The pin order of each edge, with each pin's
+position and layer, stands in views/pin_order/west.txt, east.txt,
+north.txt and south.txt, and is handed off as ipe.pin_order, which holds
+the four lists in the order west, east, north, south. West and east pins
+are listed from south to north, north and south pins from west to east.
+The bits of a bus are not in index order along the edge, since the pins
+were placed to shorten the block's own wiring, so the chip must route to
+the listed positions.
+
+The saturation revision keeps the base revision's pins. ``make check-pins``
+writes the lists again from a revision's final DEF and fails if they
+differ from the committed ones, or if a port stands off its edge, and
+``make views`` runs the same check before it writes ipe.pin_order. The
+supply pins are the TopMetal1 stripes of section 7.
 
 4 Clocks
 ========
@@ -150,11 +286,16 @@ scan shift.
      - 0.05 ns
 
 The block was closed with these uncertainties, so clock jitter at its pins
-must stay within them. The insertion delay from each clock pin to its sinks
-was measured on the routed layout with its extracted parasitics by ``make
-clock-report``. Each sink's arrival is taken midway between its early and
-late arrival, and the table below gives the mean arrival and the spread
-from the earliest to the latest sink.
+must stay within them.
+
+.. The figures of the insertion delay table and the SRAM clock leads below
+.. are filled from make clock-report on the final database of each revision.
+
+The insertion delay from each clock pin to its sinks was measured on the
+routed layout with its extracted parasitics by ``make clock-report``. Each
+sink's arrival is taken midway between its early and late arrival, and the
+table below gives the mean arrival and the spread from the earliest to the
+latest sink.
 
 .. list-table:: Clock insertion delay
    :header-rows: 1
@@ -220,9 +361,19 @@ The release is timed as an input of its clock.
 A domain leaves reset on the first rising edge of its clock after its reset
 rises, and its ports take a transfer from that edge on. A reset of one
 domain leaves the other running. What each reset alone does at the ports is
-given in the Halfmoon-IPE interface, section 5. Both resets must be held
-high while the scan chains shift, because the reset pins of the flip-flops
-are driven from them and the block has no reset bypass in test mode.
+given in the Halfmoon-IPE interface, section 5.
+
+At power-up both resets are held low until both clocks run, and each is
+then released on its own clock. They may be released in either order. Until
+a threshold word has crossed from the fabric after the core's release, the
+core uses the default thresholds, which are also the values that THRESH
+holds after the fabric's release, so an event taken before then is
+processed with the reset value of THRESH.
+
+Both resets must be held high while the scan chains shift, because the
+reset pins of the flip-flops are driven from them and the block has no
+reset bypass in test mode. The same sequence as at power-up brings the
+block back to functional operation after a test.
 
 6 Port budgets
 ==============
@@ -318,10 +469,10 @@ budget.
 ===============
 
 Every flip-flop of the block is a scan flip-flop, in eight chains, and no
-chain crosses a clock domain. The chains are listed below, with their
-lengths in the final netlist.
+chain crosses a clock domain. The chains of the base revision are listed
+below, with their lengths in its final netlist.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, base revision
    :header-rows: 1
 
    * - Chain
@@ -339,6 +490,15 @@ lengths in the final netlist.
      - scan_out[7]
      - hclk
      - 193
+
+The chains were traced through build/handoff/base/ipe.v, the netlist of
+the database of section 2.5, by ``make scan-flush
+SCAN_NETLIST=build/handoff/base/ipe.v``, which found all 6,897 flip-flops
+in them, none of them inverting. It then shifted a 49-bit pattern through
+every chain in the simulator and found it at the chain's output after
+exactly the traced number of cycles. The saturation revision adds its
+flip-flops to these chains, so its lengths are traced in the same way from
+build/handoff/eco/ipe.v.
 
 The scan pins act as listed below. In functional operation ``scan_en`` and
 ``test_mode`` must be low.
@@ -383,10 +543,16 @@ The following are not checked by the block and are left to the chip.
 - Scan paths through the timing models, which describe the functional mode
   only. Scan paths are timed flat, from the netlist, the parasitics and the
   shift-mode constraints.
-- The difference between the timing models and the sign-off's parasitics.
-  The models come from one extraction of the routed layout, while the
-  sign-off extracts the slow corner with maximum and the fast corner with
-  minimum wire values.
+- The hand-off parasitics against the sign-off's own. Both rest on the
+  kit's nominal extraction rules with the same capacitance spread, but the
+  hand-off files come from the router's extraction of the final database
+  and the sign-off's from an extraction of the final DEF by the open tools.
+  The two have not been compared.
+- Exceptions in the timing models. The model writer leaves out exceptions
+  that name a ``-to`` or ``-through`` point, here the maximum delay and the
+  hold false path between ``clk`` and ``hclk``, so a port path that crosses
+  between the two clocks inside the block is modelled tighter than the
+  block was closed.
 - The synchronous release of the resets, and clock jitter or skew beyond
   the uncertainties of section 4.
 - Any timing relation between ``clk`` and ``hclk`` outside the block.
