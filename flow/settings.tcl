@@ -135,7 +135,10 @@ set load_limit            0.064
 set split_buffer          sg13g2_buf_8
 set eco_split_passes      3
 set eco_setup_margin      0.05
-set eco_hold_margin       0.03
+# The sign-off's fast corner takes the minimum RC and read hold about 40 ps
+# below this stage's nominal extraction. The margin keeps about 0.1 ns at
+# sign-off for the saturation revision's added loads and rerouted nets.
+set eco_hold_margin       0.10
 # SRAM clock lead on the routed design, and the estimates that keep a moved
 # tap's tree net under the load limit
 set routed_clock_lead     1.1
