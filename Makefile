@@ -26,6 +26,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
+include tests/eco_bench.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth unit-counts floorplan pdn place cts route final gds signoff equivalence check-floorplan early ci ci-flow picture clean FORCE

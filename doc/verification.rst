@@ -186,7 +186,7 @@ specification defines it, from the samples to the four record words, with
 every intermediate, and checks each stated register width. Its port model
 runs framing, acceptance, resets and counters cycle by cycle. Its event
 cases stand in tests/cases/ with an index, and ``python3
-tests/model/test_model.py`` runs its self-checks (46 passed, 0 failed).
+tests/model/test_model.py`` runs its self-checks (54 passed, 0 failed).
 
 4 Unit tests
 ============
@@ -515,15 +515,266 @@ lock,design,bench,goals,mutants -j 6``).
 
 The interval of 4,096 cycles at 106 MHz is 25.9 kHz.
 
-9 What is not verified
-======================
+9 Saturation revision
+=====================
+
+9.1 Testbench of the revision
+-----------------------------
+
+The saturation revision (partition specification, section 12) is verified
+with the base testbench and eco/bench.patch, which ``make eco-sources``
+applies with the RTL patch to the copy of the sources under build/eco/src.
+``signoff run signoff/ipe_eco.toml`` runs that copy. The patch keeps every
+base run and changes the testbench in three ways:
+
+- Every run reads its case file from tests/cases/bench_saturation/, written
+  by ``python3 tb/gen_bench_cases.py --saturation`` from the model with the
+  rule on. An image without a sample at +2,047 has the same record in both
+  revisions, and the base files are written byte for byte as before when
+  the option is left out.
+- The record checker counts the pixels of each image that hold a 12-bit
+  sample field of 0x7FF and compares the count with word 0 bits 37:27 of
+  every record, a check that does not rest on the model.
+- Two runs are added, listed below.
+
+The runs that the revision adds to those of section 2.3 are listed below.
+
+.. list-table:: Runs of the saturation revision
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Run
+     - Stimulus and checks
+     - Records
+   * - saturation
+     - the 21 images of section 9.2, each at its own threshold word,
+       back to back at the 4,096-cycle interval
+     - 21
+   * - stream seed 3 (``+cases=stream_saturation``)
+     - the random stream of section 2.3 over four bright showers with 9 to
+       14 saturated pixels and two base showers, at six threshold words
+     - 1
+
+9.2 Cases
+---------
+
+The reference model's saturation cases (tests/cases/saturation/, written
+by ``python3 model/gen_cases.py``) and eight images of the testbench's own
+make up the saturation run. At P = 7 the windows cover samples 3 to 12, so
+samples 0 to 2 and 13 to 15 enter no sum.
+
+.. list-table:: Images of the saturation run
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Image
+     - What it shows
+   * - sat_sample_00, _02, _13, _15
+     - a neighbour of a seed with one full-scale sample outside every
+       window (the first and last samples, and the samples next to the
+       outer windows): it is saturated with own sums of zero, joins with a
+       charge of 65,535 and does not seed
+   * - sat_minus_one, sat_near_full_scale
+     - samples at -1 (0xFFF, all low eleven bits set) and at +2,046 are not
+       full scale: both records equal the base ones
+   * - sat_boundary_65535
+     - at a boundary threshold of 65,535 the clamped charge still clears it
+   * - sat_chain_third_pass
+     - a saturated pixel with no charge of its own joins in the third pass,
+       and a saturated pixel far from any seed is counted but not accepted
+   * - sat_bright_centre
+     - a bright saturated pixel: its neighbours seed on its unclamped sum,
+       it joins as a boundary pixel, and its arrival time comes from the
+       unclamped sums
+   * - sat_would_be_seed
+     - a saturated pixel whose neighbour sum clears the seed threshold,
+       ringed by negative sums so that no other pixel seeds: the image is
+       empty with one saturated pixel
+   * - sat_shower
+     - a shower whose core clips, with 28 saturated pixels
+   * - sat_every_pixel, full_scale_positive, sat_every_pixel_shifted
+     - 1,024 saturated pixels (the count needs bit 37), with a lone
+       full-scale sample at every sample index in both sample banks
+   * - sat_near_values_a, _b
+     - every value one bit away from full scale (0x7FF with one of bits 0
+       to 10 cleared, and 0xFFF) at every sample index, in both banks: no
+       pixel is saturated
+   * - sat_straddling_samples
+     - full-scale samples 5 and 10, which straddle two sample words, and
+       samples at -2,048
+   * - sat_scattered_noise
+     - one full-scale sample at each sample index on corner, edge and inner
+       pixels over noise, most of them far from any seed
+   * - sat_lattice_zero_thresholds
+     - every pixel saturated but a lattice of 64 seeds at thresholds of
+       zero: 1,020 pixels are accepted, 956 at 65,535, so the moment sums
+       come near their widths
+   * - sat_clipped_shower_default, _high
+     - a bright shower with seven clipped pixels at two threshold words
+
+The model's checks of the rule derive every revision entry of each
+saturation case from the base entry (charge 65,535, seed flag clear,
+boundary flag set, bit 30 set), find the saturated pixels from the sample
+words, clean from the entries by the rule of section 5 and compare npix,
+the seed count, the saturated count, the size and qmax of the record.
+Hand-derived values cover the single saturated neighbour, the third pass,
+the bright centre (offset 7 from the sums 5,047 and 4,547) and the would-be
+seed. A copy of the model with the boundary flag taken before the clamp,
+with the count limited to accepted pixels, or with saturated seeds left in
+fails 7, 7 and 8 of the checks.
+
+9.3 Pixel table
+---------------
+
+The pixel table has no port, so the sign-off command's runs cannot see
+bit 30. tests/unit/pixel_table/tb_pixel_table.sv sends each model case
+through the top level at its own threshold word, takes every pixel-table
+write at the pins of the table's macro wrapper, and compares each entry,
+written exactly once with a mask of one whole pixel, and the record's seed
+count with the model's tables (tests/unit/sweep/model_tables.py). ``make
+pixel-table`` runs it on the base RTL without the rule (41 cases) and ``make
+eco-pixel-table`` on the patched copy with the rule (54 cases, the base
+cases and the 13 saturation cases).
+
+9.4 Runs on the base RTL
+------------------------
+
+``make eco-bench-on-base`` applies the bench patch alone to a copy of the
+testbench and simulates the runs that the patch adds, and the pixel-table
+test with the rule, on the unpatched RTL. It passes only when each of them
+fails through record or pixel-table mismatches alone, with at least one
+saturated count and one entry without bit 30 among them. A run that passes,
+stops without a verdict or fails on another check fails the target. Its
+result on the present RTL is below.
+
+.. list-table:: Saturation runs on the base RTL
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - saturation
+     - fails, 17 record mismatches, all in the saturated count
+   * - stream seed 3
+     - fails, 20 record mismatches, all in the saturated count
+   * - pixel table with the rule
+     - fails, 12 of 54 cases, 49 entries without bit 30
+
+The target was seen to fail with the workload run added to its runs (it
+passes on the base RTL), on an RTL copy with a syntax error (no verdict)
+and on an RTL copy whose AHB read data has bit 0 inverted (errors other
+than record mismatches).
+
+9.5 Results
+-----------
+
+The results below are from ``signoff run signoff/ipe_eco.toml --only
+bench,coverage,mutants -j 4`` on the patched copy.
+
+.. list-table:: Sign-off of the revision's function
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Result
+   * - bench
+     - all 11 runs pass (41 s with the build), the saturation run with 21
+       records matched and stream seed 3 with 31
+   * - coverage
+     - 1,128 of 1,128 lines and 510 of 513 branches, the three branches of
+       section 6
+   * - mutants, default draw
+     - 28 of 30 and 16 of 20, with the survivors of the base draw
+       (section 7.3). One mutant falls in the saturation logic and is
+       caught by the saturation run.
+
+The pixel-table test on the patched copy passes all 54 cases. The other
+draws of the revision are below. Every survivor outside the saturation
+logic is a survivor of the base draw with the same seed (section 7.3).
+
+.. list-table:: Mutant draws of the revision
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Result
+   * - ``--seed 2``
+     - 28 of 30
+     - 18 of 20
+     - pass
+   * - ``--seed 3``
+     - 26 of 30
+     - 19 of 20
+     - pass (25 of 30 before the near-full-scale images were added)
+   * - ``--seed 1``
+     - 24 of 30
+     - 15 of 20
+     - fail, 80% against 85%, as in the base draw
+
+Mutant 13 of the ``--seed 3`` draw held bit 44 of the bank 1 word 2
+wrapper at 1 in its full-scale compare, so that sample 14 at 0x7EF would
+read as full scale in one bank. No image had such a value, and the
+mutant survived. The images sat_near_values_a and _b now give every value
+one bit away from full scale at every sample index in both banks, and the
+saturation run catches the mutant (saturated count 1 where the image has
+none).
+
+The draws place few mutants in the saturation logic, so twelve more were
+written by hand into a copy of the patched RTL and run with all 11 runs
+and the pixel-table test in the simulator. All but one are caught.
+
+.. list-table:: Mutants of the saturation logic written by hand
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Mutant
+     - Caught by
+   * - edge check of a sample wrapper skips its last sample
+     - saturation run, pixel table (3 cases)
+   * - edge check of word 2 starts one sample late (sample 13)
+     - saturation run, pixel table (2 cases)
+   * - window check skips sample 12
+     - saturation run, pixel table (1 case)
+   * - saturated count not cleared at the sweep start
+     - images, saturation and stream seed 3 runs
+   * - saturated count taken without the neighbour-sum enable
+     - none (see below)
+   * - boundary flag from the unclamped charge
+     - saturation run, pixel table (7 cases)
+   * - saturated pixels may seed
+     - images, saturation and stream seed 3 runs, pixel table (10 cases)
+   * - table charge not clamped
+     - saturation and stream seed 3 runs, pixel table (12 cases)
+   * - edge flag taken from the filling bank
+     - every run, pixel table (10 cases)
+   * - saturation flag one stage early
+     - saturation and stream seed 3 runs, pixel table (9 cases)
+   * - saturation flag not kept in the line buffers
+     - images, saturation and stream seed 3 runs, pixel table (12 cases)
+   * - boundary flags counted in place of bit 30
+     - every run
+
+The count without the neighbour-sum enable differs only while the
+pixel-table write flag is high with the neighbour-sum clock stopped. The
+last table write of a sweep is in cycle 1,114 (sweep unit test) and the
+clock runs to cycle 1,119, so the flag is low whenever the clock stops, and
+a core reset clears it. Images whose last pixel is saturated pass with the
+mutant. It is equivalent in functional mode.
+
+10 What is not verified
+=======================
 
 The following was not run or cannot be seen by the checks above:
 
 - the testbench on the synthesized and final netlists (``gatesim``), which
   needs the layout's netlists;
-- the saturation revision, which exists only as a case set of the reference
-  model (tests/cases/saturation/);
+- the saturation revision's testbench on its netlists, and the rule on
+  window positions other than P = 7;
+- pixel-table bit 30 in the sign-off command's runs, which cannot see the
+  table (the pixel-table test covers the model's cases only, not the
+  testbench's own images or random events);
 - scan shift, since the chains exist only in the stitched netlist
   (tests/scan/ holds its own check), and the clock gates' test enable;
 - metastability and skew at the crossing, which the top-level simulation

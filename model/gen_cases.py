@@ -298,6 +298,75 @@ def minus_one_case():
                 "saturated", samples)
 
 
+def near_full_scale_case():
+    samples = blank()
+    window_pulse(samples, at(16, 16), 3, 1000)
+    samples[at(16, 17)][1] = -1
+    samples[at(16, 17)][14] = model.FULL_SCALE - 1
+    return Case("sat_near_full_scale",
+                "neighbour of a seed with sample 1 at -1 (0xFFF) and sample 14 "
+                "at +2046: not saturated", samples)
+
+
+def saturated_chain_case():
+    samples = blank()
+    window_pulse(samples, at(10, 10), 3, 360)
+    window_pulse(samples, at(10, 9), 3, 240)
+    for column in (11, 12, 14):
+        window_pulse(samples, at(10, column), 3, 100)
+    samples[at(10, 13)][0] = model.FULL_SCALE
+    samples[at(25, 25)][0] = model.FULL_SCALE
+    return Case("sat_chain_third_pass",
+                "chain_three_passes with the pixel 3 steps east saturated "
+                "(sample 0 only): it joins in pass 3; a lone saturated pixel "
+                "at row 25 column 25 is counted but not accepted", samples,
+                0x0258_0064)
+
+
+# Peak at position 0 with sums 5047, 4547 and 3547 at positions 0 to 2, so
+# the time offset depends on the unclamped centre sum
+BRIGHT_PULSE = (1000, 1000, 1000, model.FULL_SCALE, 500)
+
+
+def bright_pulse(samples, pixel):
+    for i, value in enumerate(BRIGHT_PULSE):
+        samples[pixel][START + i] = value
+
+
+def saturated_bright_centre_case():
+    samples = blank()
+    bright_pulse(samples, at(16, 16))
+    return Case("sat_bright_centre",
+                "saturated pixel at row 16 column 16 with own sum 5047: its "
+                "six neighbours seed and it joins as a boundary pixel",
+                samples)
+
+
+def saturated_would_be_seed_case():
+    samples = blank()
+    centre = at(16, 16)
+    bright_pulse(samples, centre)
+    ring = set()
+    for pixel in model.NEIGHBOURS[centre]:
+        ring.update(model.NEIGHBOURS[pixel])
+    ring -= set(model.NEIGHBOURS[centre]) | {centre}
+    for pixel in ring:
+        samples[pixel] = [-500] * model.SAMPLES
+    return Case("sat_would_be_seed",
+                "saturated pixel at row 16 column 16 whose neighbour sum "
+                "clears the seed threshold, ringed at distance 2 by own sums "
+                "of -2000 so that no other pixel seeds", samples)
+
+
+def saturated_every_pixel_case():
+    samples = blank()
+    for pixel in range(model.PIXELS):
+        samples[pixel][pixel % model.SAMPLES] = model.FULL_SCALE
+    return Case("sat_every_pixel",
+                "one sample of every pixel at full scale, the sample index "
+                "stepping with the pixel index", samples)
+
+
 def saturated_shower_case():
     samples = shower_samples(2003, (15.0, 13.0), 3.0, 1.4, 20.0, 9000.0,
                              0.3, 7.5)
@@ -327,7 +396,12 @@ def base_cases():
 def saturation_cases():
     return [saturated_beside_seed_case(0), saturated_beside_seed_case(15),
             saturated_boundary_limit_case(), minus_one_case(),
-            saturated_shower_case(), full_scale_case(2047)]
+            saturated_shower_case(), full_scale_case(2047),
+            saturated_beside_seed_case(START - 1),
+            saturated_beside_seed_case(START + model.WINDOW_POSITIONS + 3),
+            near_full_scale_case(), saturated_chain_case(),
+            saturated_bright_centre_case(), saturated_would_be_seed_case(),
+            saturated_every_pixel_case()]
 
 
 # =============================================================================

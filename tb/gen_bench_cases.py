@@ -16,6 +16,7 @@ import ipe_model as model  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 OUTPUT = os.path.join(CASES, "bench")
+OUTPUT_SATURATION = os.path.join(CASES, "bench_saturation")
 REGENERATE = "python3 tb/gen_bench_cases.py"
 END_MARK = 0x454E_445F_4341_5345
 MASK64 = (1 << 64) - 1
@@ -134,9 +135,10 @@ def showers(indices):
     return [shower(*SHOWERS[i]) for i in indices]
 
 
-def model_case(name):
+def model_case(name, folder=""):
     """An image from the reference model's own cases, with its record."""
-    words, thresh, record = model.read_case(os.path.join(CASES, name + ".hex"))
+    path = os.path.join(CASES, folder, name + ".hex")
+    words, thresh, record = model.read_case(path)
     image = Image(name, thresh=thresh)
     image.samples = model.unpack_words(words)
     if all(all(v == image.samples[0][0] for v in pixel) for pixel in image.samples):
@@ -145,6 +147,7 @@ def model_case(name):
     elif len(image.entries()) > model.EVENT_WORDS:
         image.dense = True
     image.case_record = record
+    image.case_saturation = folder == "saturation"
     return image
 
 
@@ -220,6 +223,112 @@ def faint_images():
     ]
 
 
+# =============================================================================
+# Images of the saturation revision
+# =============================================================================
+
+FULL_SCALE = model.FULL_SCALE
+
+
+def set_samples(image, points, value=FULL_SCALE):
+    for row, column, sample in points:
+        image.samples[model.pixel_index(row, column)][sample] = value
+
+
+# Seeds beside pixels whose only full-scale sample straddles two sample
+# words (samples 5 and 10), and a -2,048 sample, which is not full scale
+def straddling_samples():
+    image = pulses("sat_straddling_samples", [(8, 8), (20, 24)], 1000)
+    set_samples(image, [(8, 9, 5), (20, 25, 10)])
+    set_samples(image, [(8, 7, 4), (8, 7, 11)], -2048)
+    return image
+
+
+# Each sample index holds, on pixels of its own, every value one bit away
+# from full scale (0x7FF with one of bits 0 to 10 cleared, and 0xFFF), so
+# that no bit of a full-scale compare goes unused. None of them saturates.
+def near_full_scale(name, first):
+    image = Image(name)
+    pixel = first
+    for sample in range(model.SAMPLES):
+        for bit in range(12):
+            image.samples[pixel][sample] = model.to_signed(0x7FF ^ 1 << bit, 12)
+            pixel += 5
+    return image
+
+
+# One full-scale sample in every pixel, the sample index stepping with the
+# pixel index from 8
+def every_pixel_shifted():
+    image = Image("sat_every_pixel_shifted")
+    for pixel in range(model.PIXELS):
+        image.samples[pixel][(pixel + 8) % model.SAMPLES] = FULL_SCALE
+    return image
+
+
+# Full-scale samples at every sample index on corner, edge and inner
+# pixels over noise; most are far from any seed
+def scattered_over_noise():
+    image = Image("sat_scattered_noise", seed=7, amplitude=5)
+    points = [(0, 0), (0, 31), (31, 0), (31, 31), (0, 16), (31, 15),
+              (15, 0), (16, 31), (1, 0), (1, 31), (30, 0), (30, 31),
+              (9, 9), (12, 20), (22, 6), (27, 27)]
+    set_samples(image, [(row, column, sample)
+                        for sample, (row, column) in enumerate(points)])
+    return image
+
+
+# Every pixel saturated but a lattice of unsaturated zero pixels, which seed
+# at thresholds of zero. The passes then accept about every pixel at
+# 65,535, so the moment sums come near their widths.
+def saturated_lattice():
+    image = Image("sat_lattice_zero_thresholds", thresh=threshold(0, 0))
+    for pixel in range(model.PIXELS):
+        row, column = model.row_column(pixel)
+        if row % 4 == 1 and column % 4 == (row // 4) % 4:
+            continue
+        image.samples[pixel][pixel % model.SAMPLES] = FULL_SCALE
+    return image
+
+
+# A bright shower whose core clips at full scale, at two threshold words
+def clipped_shower(name, seed, thresh):
+    image = shower(name, seed, (15.0, 14.0), 3.0, 1.5, 25.0, 6000.0, 0.3, 7.5)
+    image.thresh = thresh
+    return image
+
+
+# Every saturation case of the reference model, then the bench's own.
+# Accepted events alternate between the sample banks, so the full-scale
+# images at positions 0, 4 and 13 and the two near ones cover both banks.
+def saturation_images():
+    folder = os.path.join(CASES, "saturation")
+    names = sorted(name[:-4] for name in os.listdir(folder) if name.endswith(".hex"))
+    images = [model_case(name, "saturation") for name in names]
+    images += [every_pixel_shifted(), near_full_scale("sat_near_values_a", 0),
+               near_full_scale("sat_near_values_b", 2),
+               straddling_samples(), scattered_over_noise(),
+               saturated_lattice(),
+               clipped_shower("sat_clipped_shower_default", 111, DEFAULT),
+               clipped_shower("sat_clipped_shower_high", 112,
+                              threshold(2500, 150))]
+    return images
+
+
+# Bright showers for the random stream, each with saturated pixels at every
+# threshold word of the run
+STREAM_SHOWERS = [
+    ("sat_stream_20deg",  121, (12.0, 10.0), 3.0, 1.4,   20.0, 7000.0,  0.30, 7.5),
+    ("sat_stream_m45deg", 122, (18.0, 16.0), 3.5, 1.6,  -45.0, 6000.0, -0.25, 7.0),
+    ("sat_stream_80deg",  123, (14.0, 18.0), 2.5, 1.2,   80.0, 9000.0,  0.40, 8.0),
+    ("sat_stream_140deg", 124, (20.0, 12.0), 4.0, 1.8,  140.0, 6000.0,  0.20, 7.5),
+]
+
+
+def stream_saturation_images():
+    return [shower(*entry) for entry in STREAM_SHOWERS] + showers([0, 1])
+
+
 IMAGE_CASES = [
     "noise_only", "zero_samples_zero_thresholds", "one_pixel", "two_pixels",
     "hexagon", "row_of_3", "row_of_5",
@@ -236,14 +345,15 @@ IMAGE_CASES = [
 # Case sets, one for each run
 # =============================================================================
 
-def case_sets():
+def case_sets(saturation=False):
     """{run: (images, threshold words, pairing, distinct)}.
 
     pairing "cross" gives a record for every image and word, "own" one for
     each image at its own word. distinct asks that neighbouring words and
-    their mixes give different records.
+    their mixes give different records. The saturation revision adds its
+    own sets to the base ones.
     """
-    return {
+    sets = {
         "workload": (showers(range(6)), THRESHOLDS[:1], "cross", False),
         "core_reset": (showers([0, 1, 2]), THRESHOLDS[:7], "cross", True),
         "fabric_reset": (showers([3, 1]), THRESHOLDS[:6], "cross", True),
@@ -254,16 +364,30 @@ def case_sets():
         "ahb": (showers([4, 5]), THRESHOLDS[:1], "cross", False),
         "stream": (showers(range(8)), THRESHOLDS[:6], "cross", False),
     }
+    if saturation:
+        sets["saturation"] = (saturation_images(), THRESHOLDS[:1], "own", False)
+        sets["stream_saturation"] = (stream_saturation_images(), THRESHOLDS[:6],
+                                     "cross", False)
+    return sets
 
 
 # =============================================================================
 # Records and checks
 # =============================================================================
 
+class RecordCache(dict):
+    """Model records by image name and threshold word, for one revision."""
+
+    def __init__(self, saturation):
+        super().__init__()
+        self.saturation = saturation
+
+
 def record_of(image, thresh, cache):
     key = (image.name, thresh)
     if key not in cache:
-        event = model.run_event(image.samples, thresh)
+        event = model.run_event(image.samples, thresh,
+                                saturation=cache.saturation)
         cache[key] = event.record
     return cache[key]
 
@@ -296,6 +420,11 @@ def checksum(words):
 
 
 def write_set(path, name, images, thresholds, pairing, cache):
+    revision = ""
+    regenerate = REGENERATE
+    if cache.saturation:
+        revision = " (saturation revision)"
+        regenerate += " --saturation"
     records = []
     for index, image in enumerate(images):
         wanted = [image.thresh] if pairing == "own" else thresholds
@@ -303,9 +432,10 @@ def write_set(path, name, images, thresholds, pairing, cache):
             records.append((index, thresh, record_of(image, thresh, cache)))
 
     lines = [
-        "// %s.hex : images and model records of the %s run" % (name, name),
+        "// %s.hex : images and model records of the %s run%s"
+        % (name, name, revision),
         "// generated by tb/gen_bench_cases.py from the reference model; "
-        "regenerate with: %s" % REGENERATE,
+        "regenerate with: %s" % regenerate,
         "// layout: counts, thresholds, images (header, threshold and base, "
         "checksum, samples), records (image and threshold, words 0 to 3)",
         "%016x" % (len(images) | len(thresholds) << 16 | len(records) << 32),
@@ -343,24 +473,34 @@ def summary(name, images, thresholds, pairing, cache):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench case sets.")
-    parser.add_argument("--output", default=OUTPUT)
+    parser.add_argument("--output")
     parser.add_argument("--only", nargs="*", help="case sets to write")
+    parser.add_argument("--saturation", action="store_true",
+                        help="records of the saturation revision, written to "
+                        "tests/cases/bench_saturation unless --output is set")
     options = parser.parse_args(argv)
-    os.makedirs(options.output, exist_ok=True)
+    output = options.output
+    if output is None:
+        output = OUTPUT_SATURATION if options.saturation else OUTPUT
+    os.makedirs(output, exist_ok=True)
 
-    cache = {}
+    cache = RecordCache(options.saturation)
     problems = []
-    for name, (images, thresholds, pairing, distinct) in case_sets().items():
+    sets = case_sets(options.saturation)
+    for name, (images, thresholds, pairing, distinct) in sets.items():
         if options.only and name not in options.only:
             continue
         for image in images:
             stated = getattr(image, "case_record", None)
-            if stated is not None and stated != record_of(image, image.thresh, cache):
-                problems.append("%s: the model's case file and the model disagree"
-                                % image.name)
+            if stated is not None:
+                event = model.run_event(image.samples, image.thresh,
+                                        saturation=image.case_saturation)
+                if stated != event.record:
+                    problems.append("%s: the model's case file and the model "
+                                    "disagree" % image.name)
         if distinct:
             problems += check_distinct(name, images, thresholds, cache)
-        count = write_set(os.path.join(options.output, name + ".hex"), name,
+        count = write_set(os.path.join(output, name + ".hex"), name,
                           images, thresholds, pairing, cache)
         summary(name, images, thresholds, pairing, cache)
         print("%-12s %d images, %d thresholds, %d records"

@@ -468,7 +468,7 @@ class RecordTest(unittest.TestCase):
             self.assertEqual(base.record, revision.record, name)
 
     def test_saturated_pixel_joins_as_boundary(self):
-        for sample in (0, 15):
+        for sample in (0, START - 1, START + POSITIONS + 3, 15):
             event = event_of("sat_sample_%02d" % sample, saturation=True)
             pixel = event.pixels[model.pixel_index(16, 17)]
             self.assertTrue(pixel.saturated)
@@ -499,6 +499,158 @@ class RecordTest(unittest.TestCase):
 
 
 # =============================================================================
+# Saturation rule from the sample words
+# =============================================================================
+
+FULL_SCALE_FIELD = 0x7FF
+ENTRY_KEPT = 0xF << 16 | 0xFF << 20
+
+
+def full_scale_pixels(words):
+    """Pixels with a 12-bit sample field at 0x7FF in their three words."""
+    found = set()
+    for pixel in range(model.PIXELS):
+        vector = sum(words[3 * pixel + k] << (64 * k) for k in range(3))
+        if any(vector >> (12 * i) & 0xFFF == FULL_SCALE_FIELD
+               for i in range(16)):
+            found.add(pixel)
+    return found
+
+
+def revision_entries(base_entries, saturated):
+    """Base entries with the rule applied: charge 65,535, no seed flag,
+    boundary flag from the clamped charge (every 16-bit threshold) and
+    bit 30 set."""
+    entries = list(base_entries)
+    for p in saturated:
+        entries[p] = (base_entries[p] & ENTRY_KEPT) | 0xFFFF | 1 << 29 | 1 << 30
+    return entries
+
+
+def accepted_from_entries(entries, passes=3):
+    """A3 from the seed and boundary bits of table entries."""
+    accepted = {p for p in range(model.PIXELS) if entries[p] >> 28 & 1}
+    for _ in range(passes):
+        accepted |= {p for p in range(model.PIXELS)
+                     if entries[p] >> 29 & 1
+                     and any(q in accepted for q in model.NEIGHBOURS[p])}
+    return accepted
+
+
+class SaturationTest(unittest.TestCase):
+    def test_rule_against_base_entries(self):
+        for name, case in sorted(SATURATION_CASES.items()):
+            words = model.pack_samples(case.samples)
+            saturated = full_scale_pixels(words)
+            base = model.run_event(case.samples, case.threshold)
+            event = event_of(name, saturation=True)
+            entries = revision_entries(base.entries, saturated)
+            self.assertEqual(event.entries, entries, name)
+            accepted = accepted_from_entries(entries)
+            self.assertEqual(set(event.accepted_pixels()), accepted, name)
+
+            fields = model.decode_record(event.record)
+            charges = [entries[p] & 0xFFFF for p in accepted]
+            self.assertEqual(fields["saturated"], len(saturated), name)
+            self.assertEqual(fields["npix"], len(accepted), name)
+            self.assertEqual(fields["seeds"],
+                             sum(e >> 28 & 1 for e in entries), name)
+            self.assertEqual(fields["size"], sum(charges), name)
+            self.assertEqual(fields["qmax"], max(charges, default=0), name)
+            self.assertEqual(event.record[0] >> 27 & 0x7FF, len(saturated),
+                             name)
+
+    def test_cases_cover_the_rule(self):
+        outside = [i for i in range(model.SAMPLES)
+                   if i < START or i > START + POSITIONS + 2]
+        self.assertEqual(outside, [0, 1, 2, 13, 14, 15])
+        for sample in (0, START - 1, START + POSITIONS + 3, 15):
+            self.assertIn(sample, outside)
+            self.assertIn("sat_sample_%02d" % sample, SATURATION_CASES)
+        counts = {name: len(full_scale_pixels(model.pack_samples(c.samples)))
+                  for name, c in SATURATION_CASES.items()}
+        self.assertEqual(counts["sat_every_pixel"], model.PIXELS)
+        self.assertEqual(counts["full_scale_positive"], model.PIXELS)
+        self.assertGreaterEqual(counts["sat_shower"], 10)
+        self.assertEqual(counts["sat_near_full_scale"], 0)
+        self.assertEqual(counts["sat_minus_one"], 0)
+
+    def test_saturated_pixel_beside_seed(self):
+        for sample in (0, START - 1, START + POSITIONS + 3, 15):
+            fields = model.decode_record(
+                event_of("sat_sample_%02d" % sample, saturation=True).record)
+            self.assertEqual((fields["npix"], fields["seeds"],
+                              fields["saturated"], fields["size"],
+                              fields["qmax"]),
+                             (7, 6, 1, 1000 + 65535, 65535), sample)
+
+    def test_near_full_scale_is_not_saturated(self):
+        case = SATURATION_CASES["sat_near_full_scale"]
+        pixel = case.samples[model.pixel_index(16, 17)]
+        self.assertIn(-1, pixel)
+        self.assertIn(model.FULL_SCALE - 1, pixel)
+        event = event_of("sat_near_full_scale", saturation=True)
+        base = model.run_event(case.samples, case.threshold)
+        self.assertEqual(event.saturated, 0)
+        self.assertEqual(event.record, base.record)
+        self.assertEqual(event.entries, base.entries)
+
+    def test_saturated_pixel_joins_in_third_pass(self):
+        event = event_of("sat_chain_third_pass", saturation=True)
+        chain = model.pixel_index(10, 13)
+        lone = model.pixel_index(25, 25)
+        self.assertEqual([event.maps[k][chain] for k in range(4)],
+                         [False, False, False, True])
+        self.assertFalse(event.accepted[lone])
+        self.assertFalse(event.accepted[model.pixel_index(10, 14)])
+        self.assertEqual(event.entries[lone] >> 30, 1)
+        self.assertEqual(model.decode_record(event.record)["saturated"], 2)
+        case = SATURATION_CASES["sat_chain_third_pass"]
+        base = model.run_event(case.samples, case.threshold)
+        self.assertFalse(base.accepted[chain])
+
+    def test_bright_saturated_centre(self):
+        # hand-derived: sums 5047, 4547 at positions 0 and 1, offset
+        # floor(16 * 4547 / 9594) = 7 from the unclamped sums
+        event = event_of("sat_bright_centre", saturation=True)
+        centre = model.pixel_index(16, 16)
+        pixel = event.pixels[centre]
+        self.assertEqual(pixel.sums[:3], [5047, 4547, 3547])
+        time = 16 * START + 24 + 7
+        self.assertEqual(event.entries[centre],
+                         65535 | time << 20 | 1 << 29 | 1 << 30)
+        self.assertEqual(set(event.accepted_pixels(0)),
+                         set(model.NEIGHBOURS[centre]))
+        fields = model.decode_record(event.record)
+        self.assertEqual(event.image_class, model.CLASS_NO_SPREAD)
+        self.assertEqual((fields["npix"], fields["seeds"], fields["size"],
+                          fields["qmax"], fields["saturated"]),
+                         (7, 6, 65535, 65535, 1))
+        self.assertEqual(fields["cog_x"], 2 * 16 * 512)
+        self.assertEqual(fields["cog_y"],
+                         (16 * 1024 * model.HALF_SQRT3_Q15) >> 15)
+        self.assertEqual(fields["mean_time"], 16 * time)
+
+    def test_would_be_seed(self):
+        event = event_of("sat_would_be_seed", saturation=True)
+        centre = event.pixels[model.pixel_index(16, 16)]
+        self.assertGreaterEqual(centre.neighbour_sums[centre.peak], 600)
+        self.assertFalse(centre.seed)
+        fields = model.decode_record(event.record)
+        self.assertEqual((fields["npix"], fields["seeds"], fields["saturated"],
+                          fields["flags"]), (0, 0, 1, 1))
+        case = SATURATION_CASES["sat_would_be_seed"]
+        base = model.run_event(case.samples, case.threshold)
+        self.assertEqual((base.npix, base.seeds), (1, 1))
+
+    def test_full_count(self):
+        for name in ("sat_every_pixel", "full_scale_positive"):
+            event = event_of(name, saturation=True)
+            self.assertEqual(event.record[0] >> 27 & 0x7FF, 0x400, name)
+            self.assertTrue(all(e >> 30 == 1 for e in event.entries), name)
+
+
+# =============================================================================
 # Committed case files
 # =============================================================================
 
@@ -510,11 +662,15 @@ class CaseFileTest(unittest.TestCase):
             words, threshold, record = model.read_case(path)
             event = model.run_words(words, threshold)
             self.assertEqual(event.record, record, path)
-        for path in sorted(glob.glob(os.path.join(CASE_DIRECTORY,
-                                                  "saturation", "*.hex"))):
+        paths = sorted(glob.glob(os.path.join(CASE_DIRECTORY, "saturation",
+                                              "*.hex")))
+        self.assertEqual(len(paths), len(SATURATION_CASES))
+        for path in paths:
             words, threshold, record = model.read_case(path)
             event = model.run_words(words, threshold, saturation=True)
             self.assertEqual(event.record, record, path)
+            self.assertEqual(record[0] >> 27 & 0x7FF,
+                             len(full_scale_pixels(words)), path)
 
     def test_generator_reproduces_files(self):
         with tempfile.TemporaryDirectory() as scratch:
