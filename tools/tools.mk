@@ -31,9 +31,10 @@ EQUIVALENCE  = eqcheck --config
 # inputs in its own folder, so it runs in the real build folder with the
 # inputs one folder below. In a netlist with scan the scan outputs are taken
 # off both designs, since the chains are compared with the scan enable held
-# low. A register that resets to one is stored inverted, as the kit has no
-# flop with an asynchronous set, so registers are compared from reset rather
-# than paired.
+# low. In the netlist they stay as a wire, which the port buffers of a
+# routed netlist still drive. A register that resets to one is stored
+# inverted, as the kit has no flop with an asynchronous set, so registers
+# are compared from reset rather than paired.
 EQ_NETLIST   ?= $(BUILD)/synth.v
 EQ_DIR       ?= $(BUILD)/eqcheck
 EQ_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS)
@@ -43,7 +44,7 @@ define equivalence
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	if grep -q 'sg13g2_sdf' $(EQ_NETLIST); then \
-	    sed -E -e '/^ *output \[7:0\] scan_out;/d' -e '/^ *assign scan_out\[/d' \
+	    sed -E -e 's/^( *)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' -e '/^ *assign scan_out\[/d' \
 	        -e 's/^( *)scan_out,$$/\1/' -e 's/, *scan_out\);/);/' $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v; \
 	    removed="--remove-port scan_out"; \
 	else \
