@@ -25,6 +25,15 @@ for name in design["files"] + bench["files"]:
     if not os.path.exists(name):
         sys.exit(f"eco_sources: {name} is missing")
 
+# The file list names sources from the repository root, where the base
+# revision's files of the same names would be found first.
+file_list = os.path.join(folder, "rtl", "files.f")
+with open(file_list) as handle:
+    lines = handle.read().splitlines()
+with open(file_list, "w") as handle:
+    for line in lines:
+        handle.write((moved(line) if line.startswith("rtl/") else line) + "\n")
+
 with open(path, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
