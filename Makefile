@@ -188,21 +188,40 @@ STRAP_PITCH   := 200
 $(POWER_SOURCES): $(FINAL).odb flow/power_sources.py
 	SOURCES_DEF=$(FINAL).def SOURCES_OUT=$@ STRAP_PITCH=$(STRAP_PITCH) python3 flow/power_sources.py
 
-# The whole run, from synthesis to GDS, then every check of the sign-off
-# command on the routed layout.
+# The whole run builds both revisions from synthesis to GDS, the saturation
+# revision by its ECO on the base's routed database, then runs every check
+# of the sign-off command on each, one after the other. SIGNOFF_ARGS passes
+# options such as --record.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+ECO_SIGNOFF  := signoff/ipe_eco.toml
 
-# The project's own checks on the final layout and netlist follow: clock
-# insertion, skew and SRAM lead, pin order, the scan flush, the four-state
-# reset run and the crossing proof. Each is run even when an earlier one fails.
-signoff: $(FINAL).gds $(POWER_SOURCES)
+# The project's own checks on each final layout and netlist follow: clock
+# insertion, skew and SRAM lead, pin order, the hand-off views and their
+# check, the scan flush and the four-state reset run, the revision's equivalence proof, its runs against
+# the base RTL and the pixel-table tests. Each is run even when an earlier
+# one fails. The crossing proof runs beside all of them, as it takes up to
+# an hour.
+signoff: $(FINAL).gds $(POWER_SOURCES) $(ECO_FINAL).gds $(ECO_SOURCES)/design.json
 	@status=0; \
-	signoff run $(SIGNOFF_FILE) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) check-pins || status=1; \
+	$(MAKE) formal > $(BUILD)/formal.log 2>&1 & formal=$$!; \
+	signoff run $(SIGNOFF_FILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for revision in base eco; do \
+	    $(MAKE) clock-report REVISION=$$revision || status=1; \
+	    $(MAKE) check-pins REVISION=$$revision || status=1; \
+	    $(MAKE) views REVISION=$$revision && $(MAKE) check-views REVISION=$$revision || status=1; \
+	done; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) eco-scan-flush || status=1; \
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(FINAL).v || status=1; \
-	$(MAKE) formal || status=1; \
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO_FINAL).v CHECKS=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) eco-bench-on-base || status=1; \
+	$(MAKE) pixel-table || status=1; \
+	$(MAKE) eco-pixel-table || status=1; \
+	wait $$formal || status=1; \
+	cat $(BUILD)/formal.log; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

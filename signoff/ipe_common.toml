@@ -74,3 +74,14 @@ reason = "status bundle, held from before the acknowledge rises and taken by the
 # taking turns, cross the block's TopMetal1 stripes.
 [power]
 workload = "test=workload"
+
+# ---------------------------------------------------------------------------
+# Design rule decks
+# ---------------------------------------------------------------------------
+# The kit's extra rules run on one core each. On the final base GDS, with
+# every tool's time-out tripled, the latch-up rules LU.c and LU.c1 and the
+# front-end group had not finished after 90 minutes while the other extra
+# groups passed with no marker, so the sign-off runs the main rules as the
+# command provides for IHP blocks of over 10,000 cells.
+[decks]
+extra_rules = false

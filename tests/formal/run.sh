@@ -13,23 +13,23 @@ here=$root/tests/formal
 limit=${TIME_LIMIT:-3600}
 
 rm -rf "$build"
-mkdir -p "$build"
-sed -e "s|^\.\./\.\./rtl/|$rtl/|" -e "s|^crossing_|$here/crossing_|" "$here/crossing.sby" > "$build/crossing.sby"
-
-cd "$build"
 tasks="safety delivery cover"
 
-# The tasks are independent, so they run side by side.
+# The tasks are independent, so they run side by side. Each runs in a folder
+# of its own, since tasks of one file share a status database, which fails
+# with a disk I/O error when they open it together.
 for task in $tasks; do
-  timeout "$limit" sby -f crossing.sby "$task" > "$task.log" 2>&1 &
+  mkdir -p "$build/$task"
+  sed -e "s|^\.\./\.\./rtl/|$rtl/|" -e "s|^crossing_|$here/crossing_|" "$here/crossing.sby" > "$build/$task/crossing.sby"
+  (cd "$build/$task" && timeout "$limit" sby -f crossing.sby "$task" > "$task.log" 2>&1) &
 done
 wait || true
 
 status=0
 for task in $tasks; do
-  result=$(cat "crossing_$task/status" 2>/dev/null || echo "NO RESULT")
+  result=$(cat "$build/$task/crossing_$task/status" 2>/dev/null || echo "NO RESULT")
   echo "crossing $task: $result"
-  grep -E "failed assertion|unreached cover|counterexample trace" "$task.log" || true
+  grep -E "failed assertion|unreached cover|counterexample trace|Error" "$build/$task/$task.log" || true
   case "$result" in
     PASS*) ;;
     *) status=1 ;;
