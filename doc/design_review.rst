@@ -92,7 +92,7 @@ testbench runs (tb/, ``+test=NAME``), the reference model checks
        outside its window never joins; a 10-bit count reads 0 for 1,024.
      - Medium
      - Boundary flag from the clamped charge; 11-bit count field.
-     - model cases of the saturation revision (``sat_sample_00``, ``sat_boundary_65535``, ``full_scale_positive``); the revision itself is not built yet
+     - model cases of the saturation revision (``sat_sample_00``, ``sat_sample_02``, ``sat_sample_13``, ``sat_boundary_65535``, ``sat_chain_third_pass``, ``sat_every_pixel``); the revision's bench runs ``saturation`` and the seed-3 stream, and the pixel-table test (``make eco-pixel-table``)
    * - R9
      - Two thresholds in two words could reach the core as a pair never
        written.
@@ -112,19 +112,21 @@ testbench runs (tb/, ``+test=NAME``), the reference model checks
      - High
      - Detection at the macro pins of channel A in columns 0 and 2, free
        sites and clock-leaf fanout reserved there.
-     - unloaded read-data count of the base synthesis: 36 read-data bits of
-       the column 0 macro and 36 of the column 2 macro in each bank have no
-       capture register, so the revision adds them beside the pins; free
-       sites and clock-leaf fanout beside those pins are not measured yet;
-       saturation revision flow (not built yet)
+     - the revision adds one registered full-scale flag in each of the
+       four wrappers instead of capture registers; the ECO stage found 450
+       to 650 free sites within 20 um of each pin group but no clock leaf
+       with a free load within 50 um, since the base layout did not keep
+       leaf fanout there, so the flags join leaves about 290 um away;
+       the revision's layout adds 225 cells and moves none (run eco-1 in
+       runs/eco_saturation.rst)
    * - R12
      - SRAM hold was read at an 8 ps clock slew; at a realistic slew it is
        about 1.1 ns and the clock lead fell short.
      - Low
      - Macro clocks planned 1.0 ns early (slow) and at least 0.35 ns (fast).
-     - sign-off hold at the slow and fast corners on the routed runs
-       full-1 and full-2, macro pins included; ``make clock-report`` on
-       full-2 (leads 0.96 to 1.26 ns slow, 0.41 to 0.53 ns fast)
+     - sign-off hold at the slow and fast corners on every routed run,
+       macro pins included; ``make clock-report`` in each ``make signoff``
+       (run full-4: leads 0.96 to 1.26 ns slow, 0.41 to 0.53 ns fast)
    * - S1
      - The hexagonal grid was undefined: a seed at row 1, column 5 and a
        candidate at row 0, column 6 are neighbours only if odd rows are

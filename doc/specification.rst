@@ -780,8 +780,36 @@ computed from the clamped charge, so it may still join as a boundary pixel.
 It sets pixel-table bit 30, and record word 0 bits 37:27 count the saturated
 pixels among all 1,024 pixels of the image, accepted or not (0 to 1,024).
 The base revision carries the spare bits and fields on real wires and
-registers, and keeps free sites and clock-leaf fanout beside the sample
-macros' read pins of columns 0 and 2.
+registers, and keeps free sites beside the sample macros' read pins of
+columns 0 and 2.
+
+The revision is built as a patch of the RTL and an ECO on the routed base.
+Its logic is placed as follows:
+
+- Samples 0 to 2 (word 0) and 13 to 15 (word 2) enter no window at P = 7.
+  The wrappers of the column 0 and column 2 sample macros compare them with
+  +2,047 at the macro pins and register one flag a macro beside the read
+  capture, so the 72 uncaptured read-data bits need no register. The flag
+  of the bank being swept is taken.
+- Samples 3 to 12 are compared in the window-sum unit's sample registers.
+  Both flags are joined into one pixel flag that travels with the pixel's
+  own sums and is written to line-buffer bit 98, from where the base's flag
+  path carries it to pixel-table bit 30.
+- The seed flag is masked and the boundary-candidate flag forced for a
+  saturated pixel, and its charge is clamped to 65,535 at the pixel-table
+  write, which meets every boundary threshold.
+- The count is an 11-bit register on the core clock beside the record
+  register. It is cleared at the sweep start and counts pixel-table writes
+  with bit 30 set while the neighbour-sum clock is enabled, since the write
+  flag holds its value while that clock is stopped.
+
+The count sits at the top level rather than in the neighbour-sum unit
+because the clock leaves beside the parameter unit had five free loads, and
+a count beside the table write would have needed eleven long wires to the
+record. The plan also kept clock-leaf fanout beside the read pins. The base
+layout did not: no leaf within 50 um of those pins had a free load, so the
+four wrapper flags join leaves about 290 um away and their wires are
+buffered.
 
 13 Unit partition
 =================
