@@ -13,8 +13,9 @@ The plan was reviewed before design work against the requirements alone.
 Each finding was worked through as a concrete case and is kept only where
 the case fails. The table gives the failing case, its severity, the fix in
 the specification or the reason for none, and the test or run that covers
-it. Rows R1 to R12 come from the first review of the plan and rows S1 to S5
-from a second one.
+it. Rows R1 to R12 come from the first review of the plan, rows S1 to S5
+from a second one, and row E1 from a review of the saturation revision's
+RTL change.
 
 2 Findings
 ==========
@@ -167,3 +168,16 @@ testbench runs (tb/, ``+test=NAME``), the reference model checks
        is loaded.
      - formal proof of the crossing; bench run ``core_reset`` (AHB read in
        the first cycles after the reset)
+   * - E1
+     - The saturation revision's record word 0 bits 37:27 were defined
+       only in the specification's section 12; the interface gave no
+       value for them, so the ports could not be verified from it.
+     - Low
+     - The interface states the field for both revisions. The review
+       worked full scale in each of the 16 samples at the window edges and
+       the image corners, events 4,096 cycles apart in alternating banks,
+       counts of 0 and 1,024 and core resets in the sweep through the
+       patched RTL against the model, and found no functional fault.
+     - bench runs ``saturation`` and ``stream`` seed 3 of the revision,
+       which check bits 37:27 in every record against the bench's own
+       count; ``make eco-bench-on-base``

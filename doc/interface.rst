@@ -189,6 +189,13 @@ specification, section 7. Records never overlap, because accepted events are
 at least 4,096 cycles apart. When the next event's cycle 0 coincides with
 the first word of a record, both proceed.
 
+Word 0 bits 37:27 depend on the revision. In the base revision they are
+zero. In the saturation revision they hold the number of saturated pixels
+of the event's image, which are those with any of their 16 samples at
++2,047, counted over all 1,024 pixels whether accepted or not (0 to 1,024).
+The rule and its effect on the other fields are given in the partition
+specification, section 12.
+
 5 Resets
 ========
 

@@ -504,7 +504,7 @@ bits are zero.
      - npix, accepted pixels
    * - 0
      - 37:27
-     - saturated pixels (reserved, 0 in the base revision)
+     - saturated pixels among all 1,024 (0 in the base revision, section 12)
    * - 0
      - 41:38
      - flags: 0 empty, 1 no spread, 2 round, 3 clipped
@@ -800,8 +800,8 @@ Its logic is placed as follows:
   write, which meets every boundary threshold.
 - The count is an 11-bit register on the core clock beside the record
   register. It is cleared at the sweep start and counts pixel-table writes
-  with bit 30 set while the neighbour-sum clock is enabled, since the write
-  flag holds its value while that clock is stopped.
+  with bit 30 set, qualified by the neighbour-sum clock enable as the
+  table's write port is, since the write flag comes from that gated clock.
 
 The count sits at the top level rather than in the neighbour-sum unit
 because the clock leaves beside the parameter unit had five free loads, and
