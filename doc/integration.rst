@@ -184,29 +184,65 @@ own revision and do not apply to the other.
 ``make views`` also fails when the pin order of the final DEF differs from
 the committed lists of section 3.
 
-The checks gave the results below on the base revision, with ``make views``
-on the database build/ipe/13_final (SHA-256 of 13_final.odb beginning
-734cb89e206d). The whole target took 21 s with two jobs, each file 1 to 5 s.
+The checks gave the results below on both revisions in run full-5 (``make
+signoff`` of commit fbe6479), which writes and checks the views of each.
 
-.. list-table:: View checks, base revision
+.. list-table:: View checks, run full-5
    :header-rows: 1
 
    * - Check
-     - Result
+     - Base revision
+     - Saturation revision
    * - files
      - 13 of 13 present
+     - 13 of 13 present
    * - clock-to-output arcs
+     - 432 arcs on 108 outputs, slow > typical > fast
      - 432 arcs on 108 outputs, slow > typical > fast
    * - abstract pins
      - 236 signal pins equal to the ports of ipe.v, 238 with VDD and VSS
        equal to those of ipe.pg.v
+     - the same
+   * - parasitics, total net capacitance (max, nom, min)
+     - 521.8, 465.9, 410.0 pF
+     - 529.8, 473.0, 416.3 pF
    * - constraint files
      - 726 commands each, no Tcl beyond object queries
+     - the same
    * - pin order
      - 236 signal pins, equal to the committed lists
+     - the same
 
-The saturation revision's views have not been written, as its database
-does not exist yet.
+2.6 Differences between the revisions
+-------------------------------------
+
+The two revisions share the outline, pins, macros, supply grid and clock
+tree. The saturation revision adds 225 cells (164 logic cells, 19 scan
+flip-flops on existing clock leaves and 42 buffers), moves, resizes or
+removes none of the base's cells, and routes 735 nets anew. Its function
+differs only for pixels with a sample at +2,047 and in record word 0 bits
+37:27 (Halfmoon-IPE interface, section 4). Its views are those of its own
+database, and its scan chains are longer by the added flip-flops
+(section 8).
+
+.. list-table:: How each revision is built
+   :header-rows: 1
+
+   * - Revision
+     - Built by
+     - Sign-off configuration
+   * - base
+     - ``make gds``: synthesis, floorplan, scan, grid, placement, clock
+       tree, routing, routed repair, fill, GDS
+     - signoff/ipe.toml
+   * - saturation
+     - ``make eco``: the base's final database, then the ECO stages of
+       flow/eco.mk with the patches of eco/, and an equivalence proof of
+       its final netlist against the patched RTL
+     - signoff/ipe_eco.toml, with the base's final DEF frozen
+
+The saturation revision's equivalence proof is the verdict of ``make
+eco-equivalence``, kept in tools/logs/eco_equivalence.txt for run full-5.
 
 3 Pins
 ======
@@ -288,51 +324,75 @@ scan shift.
 The block was closed with these uncertainties, so clock jitter at its pins
 must stay within them.
 
-.. The figures of the insertion delay table and the SRAM clock leads below
-.. are filled from make clock-report on the final database of each revision.
-
 The insertion delay from each clock pin to its sinks was measured on the
-routed layout with its extracted parasitics by ``make clock-report``. Each
-sink's arrival is taken midway between its early and late arrival, and the
-table below gives the mean arrival and the spread from the earliest to the
-latest sink.
+routed layout of each revision with its extracted parasitics by ``make
+clock-report`` in run full-5 (commit fbe6479). Each sink's arrival is taken
+midway between its early and late arrival, and the table below gives the
+mean arrival and the spread from the earliest to the latest sink. The
+saturation revision adds 19 flip-flops to existing leaves of the ``clk``
+tree and changes no tree cell.
 
-.. list-table:: Clock insertion delay
+.. list-table:: Clock insertion delay, run full-5
    :header-rows: 1
 
-   * - Sinks
+   * - Revision, sinks
      - Count
      - Slow corner, mean (ns)
      - Slow corner, spread (ns)
      - Fast corner, mean (ns)
      - Fast corner, spread (ns)
-   * - clk at registers
+   * - base, clk at registers
      - 6,704
-     - 2.505
-     - 0.321
-     - 1.069
-     - 0.126
-   * - clk at SRAM clock pins
+     - 3.394
+     - 3.222 to 3.734
+     - 1.462
+     - 1.391 to 1.603
+   * - base, clk at SRAM clock pins
      - 13
-     - 1.474
-     - 0.174
-     - 0.630
-     - 0.064
-   * - hclk at registers
+     - 2.303
+     - 2.131 to 2.433
+     - 0.997
+     - 0.930 to 1.056
+   * - base, hclk at registers
      - 193
-     - 0.490
-     - 0.017
-     - 0.215
-     - 0.006
+     - 0.606
+     - 0.600 to 0.611
+     - 0.265
+     - 0.263 to 0.267
+   * - saturation, clk at registers
+     - 6,723
+     - 3.397
+     - 3.224 to 3.748
+     - 1.463
+     - 1.392 to 1.608
+   * - saturation, clk at SRAM clock pins
+     - 13
+     - 2.303
+     - 2.132 to 2.434
+     - 0.997
+     - 0.930 to 1.056
+   * - saturation, hclk at registers
+     - 193
+     - 0.606
+     - 0.600 to 0.611
+     - 0.265
+     - 0.263 to 0.267
+
+The ``clk`` tree enters at the west pin and runs about 1.6 mm east through
+twelve inverters (0.65 ns at the slow corner) to its first fork. The latest
+registers lie under the neighbour-sum clock gate, whose subtree takes
+another 2.3 ns, and the tree builder pads every other branch to match it.
+The insertion delay is therefore set by that subtree, not by the trunk
+(runs/base_closure.rst, section 2.2).
 
 The port budgets of section 6 count from the mean register arrival, so the
 chip's clock must reach the registers that exchange data with the block
 balanced to that arrival and not to the clock pin. The timing models give
 the insertion delay as their clock tree paths. Their minimum clock tree path
 is that of the SRAM clock pins, which are clocked ahead of the registers
-(0.93 to 1.11 ns at the slow corner and 0.40 to 0.47 ns at the fast corner)
-to cover the SRAMs' input hold. The chip's tree should be balanced to the
-maximum path, which is that of the registers.
+(0.96 to 1.27 ns at the slow corner and 0.41 to 0.53 ns at the fast corner
+in both revisions) to cover the SRAMs' input hold. The chip's tree should be
+balanced to the maximum path, which is that of the registers.
 
 5 Resets
 ========
@@ -460,7 +520,9 @@ supply is taken as ideal at each crossing of a strap with a stripe of its
 own net, which gives 496 feed points for each net. A sparser or shifted
 strap grid changes the block's drop and must be analysed again.
 
-The block's own static drop is held to 2% of the supply on each rail. That
+The block's own static drop is held to 2% of the supply on each rail. In
+run full-5 it was 0.028% on VDD and 0.023% on VSS at 52.5 mW (base) and
+52.6 mW (saturation revision), with the feed points above. That
 share is the block's alone. The chip's drop in its straps, bumps and
 package, down to the feed points, adds to it and must fit the chip's own
 budget.
@@ -497,8 +559,9 @@ SCAN_NETLIST=build/handoff/base/ipe.v``, which found all 6,897 flip-flops
 in them, none of them inverting. It then shifted a 49-bit pattern through
 every chain in the simulator and found it at the chain's output after
 exactly the traced number of cycles. The saturation revision adds its
-flip-flops to these chains, so its lengths are traced in the same way from
-build/handoff/eco/ipe.v.
+flip-flops to these chains. Its final netlist holds 6,916 flip-flops in
+chains of 959, 958, 961, 958, 960, 969 and 958 (``clk``) and 193 (``hclk``),
+traced and flushed in the same way in run full-5.
 
 The scan pins act as listed below. In functional operation ``scan_en`` and
 ``test_mode`` must be low.
@@ -533,13 +596,17 @@ not be used there.
 9 Limits of the block's checks
 ==============================
 
-The block's sign-off covers its own layout at the slow and fast corners.
-The following are not checked by the block and are left to the chip.
+The block's sign-off covers its own layout at the slow, typical and fast
+corners. The following are not checked by the block, or are open in it.
 
 - The chip's IR drop down to the feed points of section 7, and the current
   in the chip's straps and vias.
-- Timing at the typical corner. Its model is given for information and
-  power estimates.
+- The kit's extra DRC rules. The signed-off DRC runs the kit's main rules
+  only, as the sign-off command provides for IHP blocks of over 10,000
+  cells. With three times the usual time-out, four of the six groups of
+  extra rules found no marker on the base GDS, and the front-end group and
+  the latch-up rules LU.c and LU.c1 had not finished after 152
+  minutes, so they are unchecked.
 - Scan paths through the timing models, which describe the functional mode
   only. Scan paths are timed flat, from the netlist, the parasitics and the
   shift-mode constraints.

@@ -236,9 +236,11 @@ taken only while settled, that the counters read zero while the core is
 seen in reset and that no status from before the latest core reset is
 shown. The delivery task proves that a written word reaches the core within
 20 quiet ``hclk`` cycles, and the cover task reaches the main sequences. The
-safety task passed in 22 s on the present RTL. The delivery task was
-stopped undecided after 20 minutes in that run, and the cover task was not
-run, so neither counts here.
+three tasks run side by side, each in a folder of its own. In run full-5
+(``make signoff`` of commit fbe6479) the safety task passed in 19 s, the
+delivery task in 2,376 s and the cover task in 57 s. In earlier runs the
+delivery task had stopped on a status database shared by the tasks, and
+once reached its 60-minute limit undecided on a busy machine.
 
 The proof also answers three surviving mutants that the top-level
 simulation cannot see (section 7). For each, the RTL was copied with the

@@ -6,3 +6,8 @@ synth-2,2026-12-22,5f18c43,synthesis (P = 7),,,,,,,31658,566022,doc/specificatio
 place-3,2026-12-22,5f18c43,detailed placement (P = 7),+1.021,0.000,-0.616,,,57.8,45052,,runs/place_congestion.rst
 full-1,2026-12-22,2ca6e54 with the routed stages uncommitted,sign-off of the routed layout,+0.236,0.000,+0.076,0,0,58,,,runs/route_clock_tree.rst
 full-2,2026-12-22,cf2ec55,routed and ECO (flow's extraction),+0.601,0.000,+0.050,0,0,58,,,runs/route_clock_tree.rst
+full-3,2026-12-22,15dd626,whole sign-off (make signoff),+0.432,0.000,+0.009,0,0,58.0,31645,813112,runs/base_closure.rst
+full-4,2026-12-22,a719c2a,routed hold margin 0.10 ns (slack electrical clocks routing antenna),+0.430,0.000,+0.121,0,,58.4,31645,,runs/base_closure.rst
+eco-1,2026-12-22,bd2e793,saturation revision ECO on full-4 (eight groups),+0.418,0.000,+0.122,0,,,225 added,,runs/eco_saturation.rst
+full-5,2026-12-22,fbe6479,whole sign-off of both revisions: base,+0.430,0.000,+0.121,0,0,58.4,31645,829399,runs/base_closure.rst
+full-5-eco,2026-12-22,fbe6479,whole sign-off of both revisions: saturation,+0.418,0.000,+0.122,0,0,58.4,31760,832632,runs/eco_saturation.rst

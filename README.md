@@ -11,46 +11,63 @@ AHB-Lite register slave on a 50 MHz fabric clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of run full-2 (commit cf2ec55): three
-columns of sample and line-buffer macros, one for each sample word, the
-pixel table at the bottom of the third column and the logic in the channels
-and the east region.
+The picture shows the final routed base revision of run full-5 (commit
+fbe6479): three columns of sample and line-buffer macros, one for each
+sample word, the pixel table at the bottom of the third column and the
+logic in the channels and the east region.
+
+The block ships in two revisions with one outline and one pin placement.
+The base revision is built by the main flow. The saturation revision
+clamps and counts pixels with a full-scale sample (specification,
+section 12), and is built as an ECO on the base's routed database from the
+patches in eco/.
 
 ## Status
 
-The RTL is frozen at this point, with 31,645 cells at the sign-off's
-synthesis (31,658 at the first synthesis with `WINDOW_POSITIONS` = 7),
-566,022 um2 of standard cells and 2,036,714 um2 of SRAM macros. At 53%
-utilization this gives a core of 3,130.56 x 1,568.70 um inside a die of
-3,150.72 x 1,591.38 um. From here on an RTL change needs a reason from a
-report, a review or a failing test, given in its commit.
+Both revisions are signed off. One `make signoff` from a clean checkout of
+commit fbe6479 (run full-5, eight threads) gave SIGNOFF PASS for
+signoff/ipe.toml with 28 checks passed and for signoff/ipe_eco.toml with
+29, none open, and every one of the project's own checks passed on both
+revisions: clock report, pin check, views and their check, scan flush
+through all eight chains, four-state reset run, the revision's equivalence
+proof, its runs on the base RTL (which must fail), the pixel-table tests
+and the crossing proof. signoff/pending lists no item.
 
-The base revision is routed to GDS but not signed off. The whole sign-off
-(`make signoff`) ran once, on run full-1, and gave SIGNOFF FAIL with four
-checks failed. The clock skew and load misses were mended in full-2, on
-which the slack, electrical, clocks, routing and antenna groups pass. Open
-items stand in signoff/pending: the DRC extra rules, which did not finish in
-180 minutes, the run record of a passing whole run, and the crossing proof's
-delivery task, which runs outside CI. The saturation revision is not built.
+The signed-off DRC runs the kit's main rules. The kit's extra rules are not
+part of it: with three times the time-out, four of their six groups passed
+with no marker and two (the front-end group and the latch-up rules LU.c and
+LU.c1) had not finished after 152 minutes, so the sign-off leaves
+them out as the command provides for IHP blocks of over 10,000 cells
+(runs/base_closure.rst, section 3). This is not a pass of those rules.
 
-The table gives the targets against the last figures. Full-1 was run with
-the routed stages of commit cf2ec55 before their tree settings changed.
+The RTL has not changed since commit 40ec72a, and the saturation revision
+changes it only through eco/rtl.patch. The outline is a core of
+3,130.56 x 1,568.70 um inside a die of 3,150.72 x 1,591.38 um.
 
-| Target | Specification | Measured | Run, commit | State |
+## Targets
+
+The figures are those of run full-5 (commit fbe6479) unless the row names
+another run. Slack is the worst over both modes, with extracted parasitics
+and 5% OCV.
+
+| Target | Specification | Base revision | Saturation revision | State |
 |---|---|---|---|---|
-| Core clock | 106 MHz (9.433 ns), slow corner, 5% OCV, 0.30 ns setup uncertainty | setup slack +0.432 ns over every mode and corner, extracted | full-2, cf2ec55 (sign-off slack group) | met |
-| Hold | slow and fast corners, 50 ps uncertainty | hold slack +0.009 ns | full-2, cf2ec55 (sign-off slack group) | met |
-| Port budgets and skew | west 4.2 ns in, east 3.8 ns out, AHB 9.0 ns each way | port skew within the limit | full-2, cf2ec55 (sign-off clocks group) | met |
-| SRAM clock lead | about 1.0 ns at the slow corner, at least 0.35 ns at the fast | 0.96 to 1.26 ns slow, 0.41 to 0.53 ns fast | full-2, `make clock-report` | met |
-| Throughput | one event every 4,096 cycles | 4,096 cycles between records in the workload run | bench, CI | met |
-| Latency | exactly 4,096 cycles after the last word | 4,096 minimum and maximum over all runs | bench, CI | met |
-| Cells | about 31,000 | 31,658 at synthesis (6,897 flops) | synth-2, 5f18c43 | met |
-| Macros | 13 | 13 | floorplan check | met |
-| Outline | 2:1, long side east-west, 53% at RTL freeze | core 3,130.56 x 1,568.70 um, die 3,150.72 x 1,591.38 um | place-3, 5f18c43 | met, frozen |
-| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as set; routing check passes | full-2 | met |
-| Static IR drop | 2% a rail | ir check passes | full-1 | met on full-1 |
-| DRC and LVS | no waiver | LVS passes; DRC extra rules did not finish | full-1 | open |
-| Saturation revision | both revisions signed off | not built | | open |
+| Setup, slow corner | 106 MHz (9.433 ns), 0.30 ns uncertainty | +0.430 ns | +0.418 ns | met |
+| Setup, typical and fast corners | as above | +2.193 ns, +3.198 ns | +2.185 ns, +3.194 ns | met |
+| Hold, slow, typical, fast corners | 0.05 ns uncertainty | +0.405, +0.232, +0.121 ns | +0.405, +0.232, +0.122 ns | met |
+| Port budgets | west 4.2 ns in, east 3.8 ns out, AHB 9.0 ns each way | every port path met; worst output setup +1.115 ns (slow), output hold +0.152 ns (fast) | every port path met; worst output setup +1.114 ns (slow), output hold +0.152 ns (fast) | met |
+| Port skew | 0.5 ns (clk), 0.6 ns (hclk) | 0.394 ns, 0.008 ns | 0.407 ns, 0.008 ns | met |
+| SRAM clock lead | about 1.0 ns slow, at least 0.35 ns fast | 0.96 to 1.26 ns slow, 0.41 to 0.53 ns fast (`make clock-report`) | 0.96 to 1.27 ns slow, 0.41 to 0.53 ns fast | met |
+| Static IR drop | 2% a rail | VDD 0.028%, VSS 0.023% at 52.5 mW | VDD 0.028%, VSS 0.023% at 52.6 mW | met |
+| DRC, main rules | no marker, no waiver | 0 markers (590 rules) | 0 markers (590 rules) | met |
+| DRC, extra rules | no marker | not in the sign-off; 4 of 6 groups 0 markers, 2 unfinished | as base | open |
+| LVS | clean | 0 opens, 0 shorts, 576,822 instances | 0 opens, 0 shorts, 576,204 instances | met |
+| Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
+| Cells | about 31,000 | 31,645 at the sign-off's synthesis, 6,897 flops | 225 added, 0 moved (at most 250 and 400) | met |
+| Macros | 13 | 13 | 13 | met |
+| Outline | 2:1, 53% of the core at RTL freeze | die 3,150.72 x 1,591.38 um, core 3,130.56 x 1,568.70 um; 53.0% at synthesis (`make check-floorplan`), 58.4% placed | same, frozen | met |
+| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | routing check passes | routing check passes | met |
+| Crossing proof | safety, delivery, cover | all three pass (delivery in 2,376 s) | same crossing RTL | met |
 
 ## Tests
 
@@ -69,32 +86,53 @@ The test command is `make ci`. It runs:
 - `signoff run signoff/ipe.toml --early` on the placed design;
 - the four-state reset run and the scan flush through every chain.
 
-Outside CI, `make formal` runs the proof of the clock-domain crossing in
-tests/formal/, and `make signoff` builds the layout from synthesis to GDS,
-runs the whole sign-off and then the project's own checks on the final
+Outside CI, `make signoff` builds both revisions from synthesis to GDS, runs
+the whole sign-off on each, and then the project's own checks on each final
 layout: `make clock-report` (insertion delay, skew and SRAM clock lead at
-each corner), `make check-pins` (pin edges and order), the scan flush and
-the four-state reset run on the final netlist. `make views` writes the
-hand-off views.
+each corner), `make check-pins`, `make views` and `make check-views`, the
+scan flush and the four-state reset run on each final netlist, the
+revision's equivalence proof (`make eco-equivalence`), its saturation runs
+on the base RTL, which must fail (`make eco-bench-on-base`), the pixel-table
+tests, and the crossing proof (`make formal`). `make signoff
+SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
+
+## Hand-off
+
+`make views` and `make views REVISION=eco` write each revision's views into
+build/handoff/: GDS, abstract LEF, Liberty at the slow, typical and fast
+corners, netlists, SPEF at each RC corner, the SDC of each mode written from
+the final database, and the pin order. doc/integration.rst gives the
+chip team the pins, clocks, port budgets, supply straps, scan chains and the
+checks that were not run.
+
+## Release 1.0
+
+Release 1.0 is tag v1.0. It ships both revisions as built by make from that
+commit: the base revision is the default, and the saturation revision is
+the base's routed database with the ECO of eco/ applied, for use once the
+saturation rule is approved. Their figures are those of run full-5 above.
+Not covered at the release: the kit's extra DRC rules, which are not in
+the signed-off DRC (see Status).
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off, together
 with the synthesis, layout, simulation and equivalence tools named in
-tools/README.rst, OpenROAD, Yosys with SymbiYosys, Verilator and Python 3.
-Only SIGNOFF PASS counts as signed off.
+tools/README.rst, OpenROAD, KLayout, Yosys with SymbiYosys, Verilator and
+Python 3. Only SIGNOFF PASS counts as signed off.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, floorplan, verification, integration notes |
 | rtl/ | SystemVerilog RTL, one module per file; rtl/files.f lists them |
+| eco/ | the saturation revision: RTL and bench patches, its added logic and hook table |
 | model/ | bit-exact reference model and case generator |
 | tb/ | top-level testbench |
 | tests/ | generated cases, model checks, unit tests, formal proof, own checks |
 | constraints/ | SDC by mode |
-| flow/ | one Tcl script per layout stage, settings by stage |
+| flow/ | one Tcl script per layout stage, settings by stage, ECO stages, views |
 | tools/ | tool commands, synthesis script, tool notes |
-| signoff/ | sign-off configuration and locked limits |
+| signoff/ | sign-off configurations, locked limits and pending items |
 | runs/ | table of runs and run records |
