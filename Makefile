@@ -275,8 +275,11 @@ picture: $(PICTURE_DEF)
 # the last line counts the steps.
 # The crossing proof runs outside it (make formal), since its delivery task
 # took from 11 minutes to over an hour with other runs on the machine.
+# The goals are judged in make signoff, since the outline's goal needs the
+# routed layout; the bench itself fails on a record that is not exactly
+# 4,096 cycles after its event.
 CI_STEPS := ci-bench ci-model ci-unit xprop ci-flow ci-equivalence ci-early scan-flush
-SIGNOFF_CI := lock,design,bench,goals,mutants,coverage
+SIGNOFF_CI := lock,design,bench,mutants,coverage
 .PHONY: $(CI_STEPS) formal
 
 ci: $(CI_STEPS)

@@ -60,7 +60,7 @@ and 5% OCV.
 | SRAM clock lead | about 1.0 ns slow, at least 0.35 ns fast | 0.96 to 1.26 ns slow, 0.41 to 0.53 ns fast (`make clock-report`) | 0.96 to 1.27 ns slow, 0.41 to 0.53 ns fast | met |
 | Static IR drop | 2% a rail | VDD 0.028%, VSS 0.023% at 52.5 mW | VDD 0.028%, VSS 0.023% at 52.6 mW | met |
 | DRC, main rules | no marker, no waiver | 0 markers (590 rules) | 0 markers (590 rules) | met |
-| DRC, extra rules | no marker | not in the sign-off; 4 of 6 groups 0 markers, 2 unfinished | as base | open |
+| DRC, extra rules | no marker | not in the sign-off; 4 of 6 groups 0 markers, 2 unfinished after 152 minutes | as base | not checked |
 | LVS | clean | 0 opens, 0 shorts, 576,822 instances | 0 opens, 0 shorts, 576,204 instances | met |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
 | Cells | about 31,000 | 31,645 at the sign-off's synthesis, 6,897 flops | 225 added, 0 moved (at most 250 and 400) | met |
@@ -73,9 +73,11 @@ and 5% OCV.
 
 The test command is `make ci`. It runs:
 
-- `signoff run signoff/ipe.toml --only lock,design,bench,goals,mutants,coverage`:
-  the locked limits, the design description, the testbench on the RTL, the
-  throughput and latency goals, the mutation check and coverage;
+- `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage`:
+  the locked limits, the design description, the testbench on the RTL
+  (which fails on a record that is not exactly 4,096 cycles after its
+  event), the mutation check and coverage. The goals, among them the
+  outline's die area, need the layout and are judged in `make signoff`;
 - the reference model's self-checks (`python3 tests/model/test_model.py`);
 - the unit tests in tests/unit/;
 - the flow through global placement and scan stitching, which fails on an
