@@ -188,7 +188,7 @@ position of its neighbour sum and at the two positions beside it. Let
 - w_r = max(S_j*+1, 0) if j* < P - 1, else 0
 - den = w_l + w_c + w_r and num = w_r - w_l
 
-The offset is 0 when den is 0, and otherwise sign(num) * floor(16 * |num| /
+The offset is 0 when den is 0, and otherwise sign(num) * floor(16 * abs(num) /
 den), which lies in -16 to +16. The arrival time, in 1/16 of a sample
 period, is
 
@@ -292,7 +292,7 @@ arrival time of each accepted pixel to the moment unit.
 --------------
 
 All parameter arithmetic is on integers. floor is towards minus infinity.
-tdiv(a, b), for b > 0, is sign(a) * floor(|a| / b), that is, truncation
+tdiv(a, b), for b > 0, is sign(a) * floor(abs(a) / b), that is, truncation
 towards zero. isqrt(x) is floor(sqrt(x)) for x >= 0. bitlen(x) is the number
 of bits of a non-negative x (0 for 0). sat(x, m) is min(x, m) for x >= 0.
 
@@ -411,7 +411,7 @@ The metric numerators in half-pitch units are a = A, b = 3B,
 c = tdiv(113,512 * C, 65,536), d = D and e = tdiv(113,512 * E, 65,536),
 where 113,512 is round(sqrt(3) * 2^16).
 
-Normalization. M = max(a + b, 2|c|, |d|, |e|), n = bitlen(M), and
+Normalization. M = max(a + b, 2 abs(c), abs(d), abs(e)), n = bitlen(M), and
 s = max(0, n - 30), raised by one if odd, so that s is even. Then
 a' = floor(a / 2^s), b' = floor(b / 2^s), c' = tdiv(c, 2^s),
 d' = tdiv(d, 2^s), e' = tdiv(e, 2^s), and the trace is T = a' + b'.
@@ -431,7 +431,7 @@ start values: if X0 >= 0, (X, Y, Z) = (X0, Y0, 0); else if Y0 >= 0,
 (X, Y, Z) = (Y0, -X0, 2^22); else (X, Y, Z) = (-Y0, X0, -2^22). Then for
 i = 0 to 23: if Y >= 0, X = X + (Y >> i), Y = Y - (X >> i), Z = Z + G_i;
 otherwise X = X - (Y >> i), Y = Y + (X >> i), Z = Z - G_i. Call the results
-Xv and Zv. The residual |Y| after the last iteration stays within
+Xv and Zv. The residual abs(Y) after the last iteration stays within
 (Xv >> 22) + 64.
 
 Magnitude and eigenvalues. m = floor(max(Xv, 0) * 39,797 / 65,536), where
@@ -454,7 +454,7 @@ Time gradient. Rotation of (d', e') by -theta: (X, Y, Z) =
 Y = Y + (X >> i), Z = Z - G_i; otherwise X = X + (Y >> i), Y = Y - (X >> i),
 Z = Z + G_i. With Xr the resulting X, g = tdiv(Xr * 39,797, 65,536). The
 gradient is 0 if lambda1 is 0, and otherwise
-sign(g) * sat(floor(32 * |g| / lambda1), 32,767), in 1/256 sample per pitch
+sign(g) * sat(floor(32 * abs(g) / lambda1), 32,767), in 1/256 sample per pitch
 along the major axis (positive towards the direction theta). It is 0 for the
 No spread and Round classes.
 
