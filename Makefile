@@ -198,10 +198,10 @@ ECO_SIGNOFF  := signoff/ipe_eco.toml
 
 # The project's own checks on each final layout and netlist follow: clock
 # insertion, skew and SRAM lead, pin order, the hand-off views and their
-# check, the scan flush and the four-state reset run, the revision's equivalence proof, its runs against
-# the base RTL and the pixel-table tests. Each is run even when an earlier
-# one fails. The crossing proof runs beside all of them, as it takes up to
-# an hour.
+# check, the scan flush and the four-state reset run, the revision's
+# equivalence proof, its runs against the base RTL and the pixel-table
+# tests. Each is run even when an earlier one fails. The crossing proof runs
+# beside all of them, as it can take up to two hours.
 signoff: $(FINAL).gds $(POWER_SOURCES) $(ECO_FINAL).gds $(ECO_SOURCES)/design.json
 	@status=0; \
 	$(MAKE) formal > $(BUILD)/formal.log 2>&1 & formal=$$!; \

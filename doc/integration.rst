@@ -601,6 +601,9 @@ corners. The following are not checked by the block, or are open in it.
 
 - The chip's IR drop down to the feed points of section 7, and the current
   in the chip's straps and vias.
+- The delivery task of the clock-domain crossing proof in the last whole
+  run (full-6), where it ended undecided at its time limit. It passed in
+  run full-5 on the same RTL, and its safety and cover tasks pass.
 - The kit's extra DRC rules. The signed-off DRC runs the kit's main rules
   only, as the sign-off command provides for IHP blocks of over 10,000
   cells. With three times the usual time-out, four of the six groups of

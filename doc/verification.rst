@@ -240,7 +240,8 @@ three tasks run side by side, each in a folder of its own. In run full-5
 (``make signoff`` of commit fbe6479) the safety task passed in 19 s, the
 delivery task in 2,376 s and the cover task in 57 s. In earlier runs the
 delivery task had stopped on a status database shared by the tasks, and
-once reached its 60-minute limit undecided on a busy machine.
+reached its 60-minute limit undecided on a busy machine, the second time in
+run full-6 on the same RTL. Its limit is now two hours.
 
 The proof also answers three surviving mutants that the top-level
 simulation cannot see (section 7). For each, the RTL was copied with the

@@ -259,6 +259,30 @@ part of the run is recorded in runs/eco_saturation.rst.
      - all three tasks pass
 
 
+4.1 Confirmation run full-6
+---------------------------
+
+``make signoff`` ran again from a clean clone of commit 95ee54f, which
+differs from fbe6479 in documents, the run record, the pending list and
+CI's check list only. Both layouts and every sign-off figure came out the
+same, and the record check, now comparing with runs/signoff.csv, passed.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ipe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ipe_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   crossing safety: PASS 0 22
+   crossing delivery: NO RESULT
+   crossing cover: PASS 0 55
+
+Every own check passed except the crossing proof's delivery task, which
+reached its 60-minute limit undecided (``abc pdr`` at frame 47 after
+1,578 s of its own time at 20:03). The same task on the same RTL and proof
+passed in 2,376 s in full-5, so its run time lies near the limit. The limit
+was raised to two hours and the item listed in signoff/pending; no whole
+run has used the new limit yet.
+
 5 Not run
 =========
 

@@ -10,7 +10,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_control/formal}
 rtl=${RTL_DIR:-$root/rtl}
 here=$root/tests/formal
-limit=${TIME_LIMIT:-3600}
+# The delivery task took 11 to 40 minutes when it ended, and once ran past
+# an hour undecided on a busy machine.
+limit=${TIME_LIMIT:-7200}
 
 rm -rf "$build"
 tasks="safety delivery cover"

@@ -24,14 +24,23 @@ patches in eco/.
 
 ## Status
 
-Both revisions are signed off. One `make signoff` from a clean checkout of
-commit fbe6479 (run full-5, eight threads) gave SIGNOFF PASS for
-signoff/ipe.toml with 28 checks passed and for signoff/ipe_eco.toml with
-29, none open, and every one of the project's own checks passed on both
-revisions: clock report, pin check, views and their check, scan flush
-through all eight chains, four-state reset run, the revision's equivalence
-proof, its runs on the base RTL (which must fail), the pixel-table tests
-and the crossing proof. signoff/pending lists no item.
+One `make signoff` from a clean checkout of commit fbe6479 (run full-5,
+eight threads) gave SIGNOFF PASS for signoff/ipe.toml with 28 checks passed
+and for signoff/ipe_eco.toml with 29, none open, and every one of the
+project's own checks passed on both revisions: clock report, pin check,
+views and their check, scan flush through all eight chains, four-state
+reset run, the revision's equivalence proof, its runs on the base RTL
+(which must fail), the pixel-table tests and the crossing proof, whose
+delivery task took 2,376 s. By that run both revisions are signed off.
+
+A second `make signoff` on commit 95ee54f (run full-6), which differs from
+fbe6479 in documents, the run record and CI's check list only, gave SIGNOFF
+PASS again for both (29 and 30 checks, the record check now comparing
+against runs/signoff.csv), and every own check passed except the crossing
+proof's delivery task, which ended undecided at its 60-minute limit. An
+undecided proof is not a pass, so that task is listed in signoff/pending
+and its limit was raised to two hours; no `make signoff` has run with the
+new limit yet.
 
 The signed-off DRC runs the kit's main rules. The kit's extra rules are not
 part of it: with three times the time-out, four of their six groups passed
@@ -67,7 +76,7 @@ and 5% OCV.
 | Macros | 13 | 13 | 13 | met |
 | Outline | 2:1, 53% of the core at RTL freeze | die 3,150.72 x 1,591.38 um, core 3,130.56 x 1,568.70 um; 53.0% at synthesis (`make check-floorplan`), 58.4% placed | same, frozen | met |
 | Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | routing check passes | routing check passes | met |
-| Crossing proof | safety, delivery, cover | all three pass (delivery in 2,376 s) | same crossing RTL | met |
+| Crossing proof | safety, delivery, cover | all three pass in full-5 (delivery in 2,376 s); delivery undecided at 60 minutes in full-6 | same crossing RTL | open in full-6 |
 
 ## Tests
 
@@ -113,8 +122,9 @@ Release 1.0 is tag v1.0. It ships both revisions as built by make from that
 commit: the base revision is the default, and the saturation revision is
 the base's routed database with the ECO of eco/ applied, for use once the
 saturation rule is approved. Their figures are those of run full-5 above.
-Not covered at the release: the kit's extra DRC rules, which are not in
-the signed-off DRC (see Status).
+Not covered at the release: the kit's latch-up rules LU.c and LU.c1,
+which are not in the signed-off DRC, and the crossing proof's delivery task
+of run full-6 (see Status).
 
 ## Tools
 
