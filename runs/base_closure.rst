@@ -179,20 +179,30 @@ The command splits the extra rules into six groups, each on one core.
      - 0
    * - extra 0
      - 181 front-end rules (NW, PWB, NBL, Act, Gat, pSD, Sal, Cnt and more)
-     - not finished after 152 minutes
-     - none reported
+     - 155 minutes
+     - 0
    * - extra 4
      - latch-up rules LU.c and LU.c1
-     - not finished after 152 minutes
-     - none reported
+     - 276 minutes
+     - 0
 
-Two groups did not finish in the time that the session could give them, so
-the sign-off is configured as the command provides for IHP blocks of over
-10,000 cells (``[decks] extra_rules = false`` in signoff/ipe_common.toml),
-which is the scope of its release. The kit's extra rules are therefore not
-part of the signed-off DRC. Those that did finish found no marker, and the
-two that did not are unchecked. This is not a waiver, and it is not a pass
-of those rules.
+.. code-block:: text
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   KLayout DRC run for maximum ruleSet completed in 16547.64 seconds
+   PASS  drc          3 of 3 items passed, 17092 s
+
+The whole attempt took 285 minutes and passed with no marker. The
+decision on the whole runs had to be taken after 90 minutes, when the
+front-end and latch-up groups were still running, so that those runs could
+start. The sign-off is therefore configured as the command provides for
+IHP blocks of over 10,000 cells (``[decks] extra_rules = false`` in
+signoff/ipe_common.toml), which is the scope of its release. The extra
+rules are not part of the whole runs full-5 and full-6. They pass on the
+base layout by this attempt, whose GDS was streamed from the same DEF as
+full-5's (same checksum), and they have not been run on the saturation
+revision's GDS. This is not a waiver.
 
 4 Whole run full-5
 ==================
@@ -286,7 +296,7 @@ run has used the new limit yet.
 5 Not run
 =========
 
-- The kit's extra DRC rules in groups 0 and 4 (section 3) are unchecked.
+- The kit's extra DRC rules on the saturation revision's GDS.
 - No shorter clock trunk was tried; its gain in section 2.2 is an estimate
   from the stage delays of the present tree.
 - The attempt of section 3 ran on the GDS of full-4, which full-5 rebuilt

@@ -79,9 +79,9 @@ workload = "test=workload"
 # Design rule decks
 # ---------------------------------------------------------------------------
 # The kit's extra rules run on one core each. On the final base GDS, with
-# every tool's time-out tripled, the latch-up rules LU.c and LU.c1 and the
-# front-end group had not finished after 90 minutes while the other extra
-# groups passed with no marker, so the sign-off runs the main rules as the
-# command provides for IHP blocks of over 10,000 cells.
+# every tool's time-out tripled, they passed with no marker in 285 minutes,
+# the latch-up rules LU.c and LU.c1 alone taking 276. The whole runs keep to
+# the main rules, as the command provides for IHP blocks of over 10,000
+# cells.
 [decks]
 extra_rules = false

@@ -42,12 +42,14 @@ undecided proof is not a pass, so that task is listed in signoff/pending
 and its limit was raised to two hours; no `make signoff` has run with the
 new limit yet.
 
-The signed-off DRC runs the kit's main rules. The kit's extra rules are not
-part of it: with three times the time-out, four of their six groups passed
-with no marker and two (the front-end group and the latch-up rules LU.c and
-LU.c1) had not finished after 152 minutes, so the sign-off leaves
-them out as the command provides for IHP blocks of over 10,000 cells
-(runs/base_closure.rst, section 3). This is not a pass of those rules.
+The signed-off DRC runs the kit's main rules, and leaves the kit's extra
+rules out as the command provides for IHP blocks of over 10,000 cells,
+since their slowest groups take hours. The extra rules were run once in
+full on the base revision's final GDS with three times the time-out
+(`--only drc` with signoff/ipe_drc_extra.toml): all three DRC items
+passed with no marker after 285 minutes, the latch-up rules LU.c and LU.c1
+taking 276 of them (runs/base_closure.rst, section 3). They have not been
+run on the saturation revision's GDS.
 
 The RTL has not changed since commit 40ec72a, and the saturation revision
 changes it only through eco/rtl.patch. The outline is a core of
@@ -69,7 +71,7 @@ and 5% OCV.
 | SRAM clock lead | about 1.0 ns slow, at least 0.35 ns fast | 0.96 to 1.26 ns slow, 0.41 to 0.53 ns fast (`make clock-report`) | 0.96 to 1.27 ns slow, 0.41 to 0.53 ns fast | met |
 | Static IR drop | 2% a rail | VDD 0.028%, VSS 0.023% at 52.5 mW | VDD 0.028%, VSS 0.023% at 52.6 mW | met |
 | DRC, main rules | no marker, no waiver | 0 markers (590 rules) | 0 markers (590 rules) | met |
-| DRC, extra rules | no marker | not in the sign-off; 4 of 6 groups 0 markers, 2 unfinished after 152 minutes | as base | not checked |
+| DRC, extra rules | no marker | not in the whole runs; 0 markers in a run of their own on the full-5 layout (285 minutes) | not run | met on base, not run on the revision |
 | LVS | clean | 0 opens, 0 shorts, 576,822 instances | 0 opens, 0 shorts, 576,204 instances | met |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
 | Cells | about 31,000 | 31,645 at the sign-off's synthesis, 6,897 flops | 225 added, 0 moved (at most 250 and 400) | met |
@@ -122,9 +124,9 @@ Release 1.0 is tag v1.0. It ships both revisions as built by make from that
 commit: the base revision is the default, and the saturation revision is
 the base's routed database with the ECO of eco/ applied, for use once the
 saturation rule is approved. Their figures are those of run full-5 above.
-Not covered at the release: the kit's latch-up rules LU.c and LU.c1,
-which are not in the signed-off DRC, and the crossing proof's delivery task
-of run full-6 (see Status).
+Not covered at the release: the kit's extra DRC rules on the saturation
+revision's GDS, and the crossing proof's delivery task of run full-6 (see
+Status).
 
 ## Tools
 
