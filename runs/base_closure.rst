@@ -290,8 +290,10 @@ Every own check passed except the crossing proof's delivery task, which
 reached its 60-minute limit undecided (``abc pdr`` at frame 47 after
 1,578 s of its own time at 20:03). The same task on the same RTL and proof
 passed in 2,376 s in full-5, so its run time lies near the limit. The limit
-was raised to two hours and the item listed in signoff/pending; no whole
-run has used the new limit yet.
+was raised to two hours and the item listed in signoff/pending. No whole
+run has used the new limit. One ``make formal`` with it on commit 33f6cb8,
+started at 20:17 beside the DRC attempt, was stopped undecided after
+56 minutes when the session ended.
 
 5 Not run
 =========

@@ -39,14 +39,16 @@ PASS again for both (29 and 30 checks, the record check now comparing
 against runs/signoff.csv), and every own check passed except the crossing
 proof's delivery task, which ended undecided at its 60-minute limit. An
 undecided proof is not a pass, so that task is listed in signoff/pending
-and its limit was raised to two hours; no `make signoff` has run with the
-new limit yet.
+and its limit was raised to two hours. No `make signoff` has run with the
+new limit; one `make formal` on commit 33f6cb8 with it was stopped
+undecided after 56 minutes when the session ended.
 
 The signed-off DRC runs the kit's main rules, and leaves the kit's extra
 rules out as the command provides for IHP blocks of over 10,000 cells,
 since their slowest groups take hours. The extra rules were run once in
 full on the base revision's final GDS with three times the time-out
-(`--only drc` with signoff/ipe_drc_extra.toml): all three DRC items
+(run drc-extra-1 of commit a719c2a, `--only drc` with
+signoff/ipe_drc_extra.toml): all three DRC items
 passed with no marker after 285 minutes, the latch-up rules LU.c and LU.c1
 taking 276 of them (runs/base_closure.rst, section 3). They have not been
 run on the saturation revision's GDS.
@@ -71,14 +73,14 @@ and 5% OCV.
 | SRAM clock lead | about 1.0 ns slow, at least 0.35 ns fast | 0.96 to 1.26 ns slow, 0.41 to 0.53 ns fast (`make clock-report`) | 0.96 to 1.27 ns slow, 0.41 to 0.53 ns fast | met |
 | Static IR drop | 2% a rail | VDD 0.028%, VSS 0.023% at 52.5 mW | VDD 0.028%, VSS 0.023% at 52.6 mW | met |
 | DRC, main rules | no marker, no waiver | 0 markers (590 rules) | 0 markers (590 rules) | met |
-| DRC, extra rules | no marker | not in the whole runs; 0 markers in a run of their own on the full-5 layout (285 minutes) | not run | met on base, not run on the revision |
+| DRC, extra rules | no marker | not in the whole runs; 0 markers in run drc-extra-1 (commit a719c2a, same DEF as full-5), 285 minutes | not run | met on base, not run on the revision |
 | LVS | clean | 0 opens, 0 shorts, 576,822 instances | 0 opens, 0 shorts, 576,204 instances | met |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
 | Cells | about 31,000 | 31,645 at the sign-off's synthesis, 6,897 flops | 225 added, 0 moved (at most 250 and 400) | met |
 | Macros | 13 | 13 | 13 | met |
-| Outline | 2:1, 53% of the core at RTL freeze | die 3,150.72 x 1,591.38 um, core 3,130.56 x 1,568.70 um; 53.0% at synthesis (`make check-floorplan`), 58.4% placed | same, frozen | met |
+| Outline | 2:1, 53% of the core at RTL freeze | die 3,150.72 x 1,591.38 um, core 3,130.56 x 1,568.70 um; 53.0% at synthesis (`make check-floorplan` on the full-5 layout), 58.4% placed | same, frozen | met |
 | Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | routing check passes | routing check passes | met |
-| Crossing proof | safety, delivery, cover | all three pass in full-5 (delivery in 2,376 s); delivery undecided at 60 minutes in full-6 | same crossing RTL | open in full-6 |
+| Crossing proof | safety, delivery, cover | all three pass in full-5, fbe6479 (delivery in 2,376 s); delivery undecided at 60 minutes in full-6, 95ee54f | same crossing RTL | open |
 
 ## Tests
 
