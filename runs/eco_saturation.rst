@@ -161,6 +161,10 @@ pixel-table test on the patched RTL (54 of 54).
 The equivalence proof's verdict line for this run stands in
 tools/logs/eco_equivalence.txt.
 
+The confirmation run full-6 (commit 95ee54f) gave the same figures and
+``SIGNOFF PASS ipe_eco: 30 passed``, its record check now comparing with
+runs/signoff.csv, and the revision's own checks passed again.
+
 5 Not done
 ==========
 

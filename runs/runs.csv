@@ -13,3 +13,4 @@ full-5,2026-12-22,fbe6479,whole sign-off of both revisions: base,+0.430,0.000,+0
 full-5-eco,2026-12-22,fbe6479,whole sign-off of both revisions: saturation,+0.418,0.000,+0.122,0,0,58.4,31760,832632,runs/eco_saturation.rst
 full-6,2026-12-22,95ee54f,whole sign-off of both revisions (confirmation),+0.430,0.000,+0.121,0,0,58.4,31645,829399,runs/base_closure.rst
 drc-extra-1,2026-12-22,a719c2a (same DEF as full-5),DRC with the kit's extra rules (patience 3),,,,,0,,,,runs/base_closure.rst
+full-6-eco,2026-12-22,95ee54f,whole sign-off of both revisions (confirmation): saturation,+0.418,0.000,+0.122,0,0,58.4,31760,832632,runs/eco_saturation.rst
