@@ -29,7 +29,7 @@ include flow/eco.mk
 include tests/eco_bench.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth unit-counts floorplan pdn place cts route final gds signoff equivalence check-floorplan early ci ci-flow picture clean FORCE
+.PHONY: all synth unit-counts floorplan pdn place cts route final gds signoff equivalence check-floorplan early ci ci-flow picture picture-spares clean FORCE
 
 all: place
 
@@ -110,10 +110,15 @@ $(BUILD)/4_global.sum: $(BUILD)/3_pdn.odb flow/place_global.tcl $(FLOW_COMMON) F
 $(BUILD)/4_global.odb: $(BUILD)/4_global.sum
 	$(call layout_stage,flow/place_global.tcl,$(BUILD)/3_pdn.odb)
 
-$(BUILD)/5_stitch.sum: $(BUILD)/4_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/4_spare.sum: $(BUILD)/4_global.odb flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(input_sum)
+$(BUILD)/4_spare.odb: $(BUILD)/4_spare.sum
+	$(call layout_stage,flow/spares.tcl,$(BUILD)/4_global.odb)
+
+$(BUILD)/5_stitch.sum: $(BUILD)/4_spare.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(input_sum)
 $(BUILD)/5_stitch.odb: $(BUILD)/5_stitch.sum
-	$(call layout_stage,flow/scan_stitch.tcl,$(BUILD)/4_global.odb)
+	$(call layout_stage,flow/scan_stitch.tcl,$(BUILD)/4_spare.odb)
 
 $(BUILD)/6_detail.sum: $(BUILD)/5_stitch.odb flow/place_detail.tcl $(FLOW_COMMON) FORCE
 	$(input_sum)
@@ -165,7 +170,7 @@ $(BUILD)/12_fill.sum: $(BUILD)/11_eco.odb flow/fill.tcl $(FLOW_COMMON) FORCE
 $(BUILD)/12_fill.odb: $(BUILD)/12_fill.sum
 	$(BACKEND_ENV) $(call layout_stage,flow/fill.tcl,$(BUILD)/11_eco.odb)
 
-$(FINAL).sum: $(BUILD)/12_fill.odb flow/finish.tcl flow/trees.tcl $(FLOW_COMMON) FORCE
+$(FINAL).sum: $(BUILD)/12_fill.odb flow/finish.tcl flow/trees.tcl flow/check_spares.tcl $(FLOW_COMMON) FORCE
 	$(input_sum)
 $(FINAL).odb: $(FINAL).sum
 	$(BACKEND_ENV) $(call layout_stage,flow/finish.tcl,$(BUILD)/12_fill.odb)
@@ -267,6 +272,13 @@ PICTURE_PNG ?= doc/layout.png
 picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# Spare groups in red and clock tree buffers in blue, after the tree
+SPARES_DEF ?= $(BUILD)/8_repair.def
+SPARES_PNG ?= doc/spares.png
+
+picture-spares: $(SPARES_DEF)
+	PICTURE_DEF=$(SPARES_DEF) PICTURE_PNG=$(SPARES_PNG) python3 flow/picture_spares.py
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -303,6 +303,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 report_sram_clocks
+report_leaf_room $cts_fanout_limit $cts_leaf_radius
 report_clock_latency -corner slow
 report_clock_latency -corner fast
 report_clock_skew -corner slow

@@ -122,7 +122,7 @@ $(ECO_BUILD)/4_fill.odb: $(ECO_BUILD)/4_fill.sum
 	$(ECO_ENV) FILLERS=$(ECO_BUILD)/1_delta.fillers $(call layout_stage,flow/eco_fill.tcl,$(ECO_BUILD)/3_repair.odb)
 
 # Final views, with the base's own script
-$(ECO_FINAL).sum: $(ECO_BUILD)/4_fill.odb flow/finish.tcl flow/trees.tcl $(ECO_COMMON) FORCE
+$(ECO_FINAL).sum: $(ECO_BUILD)/4_fill.odb flow/finish.tcl flow/trees.tcl flow/check_spares.tcl $(ECO_COMMON) FORCE
 	$(input_sum)
 $(ECO_FINAL).odb: $(ECO_FINAL).sum
 	$(ECO_ENV) $(call layout_stage,flow/finish.tcl,$(ECO_BUILD)/4_fill.odb)

@@ -646,17 +646,20 @@ foreach entry $new_flops {
 settle 40 $fixed
 
 # Each new register then takes the nearest clock leaf of its unit's
-# registers with a free load and free sites around its loads, or else the
-# nearest such leaf of the same clock, and moves to the middle of those
-# loads, so that its clock wire stays short. The logic settles again around
-# it.
+# registers with a free load and free sites around its loads, whose clock
+# arrival its paths were timed with. Where no such leaf lies within
+# leaf_reach, it takes the nearest such leaf below the same clock root, as
+# the spare flops' leaves beside the unread SRAM pins. It moves to the
+# middle of the leaf's loads, so that its clock wire stays short, and the
+# logic settles again around it.
 set leaf_sites 150
+set leaf_reach 150.0
 set joined {}
 foreach entry $new_flops {
     set flop [lindex $entry 0]
     set aim [dict get $place [$flop getName]]
-    if {[catch {nearest_net $aim [reference_nets $flop CLK] $leaf_sites} found]} {
-        set found [nearest_net $aim [candidate_nets $flop CLK 0] $leaf_sites]
+    if {[catch {nearest_net $aim [reference_nets $flop CLK] $leaf_sites} found] || [lindex $found 1] > $leaf_reach} {
+        set found [nearest_net $aim [concat [reference_nets $flop CLK] [candidate_nets $flop CLK 0]] $leaf_sites]
     }
     lassign $found net gap
     lassign [nearest_net $aim [candidate_nets $flop CLK 0]] - - near free

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] trees.tcl]
+source [file join [file dirname [info script]] check_spares.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -31,6 +32,7 @@ read_spef $::env(CHECKPOINT_OUT).spef
 # ------------------------------------------------------------------------------
 report_design_area
 report_sram_clocks
+report_leaf_room $cts_fanout_limit $cts_leaf_radius
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
@@ -42,3 +44,10 @@ foreach corner $::env(CORNERS) {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -digits 3 -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -digits 3 -fields {fanout cap slew}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+if {[check_spares] > 0} {
+    error "finish: spare cells are not as the spare stage left them"
+}

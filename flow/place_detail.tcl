@@ -26,6 +26,20 @@ optimize_mirroring
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Spares keep their legal places from here on, so that a later change finds
+# them where the base layers put them.
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+puts "place_detail: $fixed spare cells fixed"
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -66,6 +66,42 @@ set dont_use_cells {
 }
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Each group holds the mix below and serves a change of about 20 gates and
+# 4 flops in the unit beside it (floorplan, section 6). A group lies at the
+# median of its anchor: the read pins of the named macros, or the registers
+# of a unit, within the x extent of the named macros where one is given.
+set spare_mix {
+    sg13g2_nand2_1    4
+    sg13g2_nor2_1     4
+    sg13g2_and2_1     2
+    sg13g2_or2_1      2
+    sg13g2_xor2_1     2
+    sg13g2_inv_1      4
+    sg13g2_mux2_1     2
+    sg13g2_a21oi_1    2
+    sg13g2_o21ai_1    2
+    sg13g2_buf_2      2
+    sg13g2_sdfrbpq_1  4
+}
+set spare_groups {
+    sample_w0    pins       u_smp_b*_w0.u_sram  {}                 clk
+    sample_w1    pins       u_smp_b*_w1.u_sram  {}                 clk
+    sample_w2    pins       u_smp_b*_w2.u_sram  {}                 clk
+    neighbor_w0  registers  u_neighbor_sum.*    u_line_r0_h*.u_sram clk
+    neighbor_w1  registers  u_neighbor_sum.*    u_line_r1_h*.u_sram clk
+    neighbor_w2  registers  u_neighbor_sum.*    u_line_r2_h*.u_sram clk
+    pixel_table  registers  u_pixel_table.*     {}                 clk
+    cleaning     registers  u_cleaning.*        {}                 clk
+    moments      registers  u_moments.*         {}                 clk
+    parameters   registers  u_parameters.*      {}                 clk
+    ahb          registers  u_ahb_regs.*        {}                 hclk
+}
+set spare_tie_fanout    8
+set spare_row_width     40.0
+
+# ------------------------------------------------------------------------------
 # Timing corners
 # ------------------------------------------------------------------------------
 # Liberty corner of the cells and of the SRAM views, by corner name
@@ -81,8 +117,12 @@ set corner_macro_views {
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The kit's fanout limit of 8 holds on clock nets too.
-set cts_cluster_size      8
+# The kit's fanout limit of 8 holds on clock nets too. Leaf clusters of 7
+# leave at least one free load on every leaf for a flop that a later change
+# adds or moves to another clock.
+set cts_fanout_limit      8
+set cts_cluster_size      7
+set cts_leaf_radius       150.0
 set cts_max_skew          0.25
 set cts_buffer_distance   120.0
 set cts_max_capacitance   0.045

@@ -108,3 +108,84 @@ proc tree_taps {clock_net} {
     }
     return $taps
 }
+
+# Free clock loads near each spare group. A leaf is a net that drives the
+# clock pin of a register, an SRAM or a clock gate; its room is the kit's fanout limit
+# less its loads. Leaves count for the group whose centre is nearest to
+# their driver, and those within leaf_radius um of it are summed apart.
+proc report_leaf_room {fanout_limit leaf_radius} {
+    global spare_groups
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set centres [dict create]
+    foreach {group kind pattern column clock} $spare_groups {
+        set xs {}
+        set ys {}
+        foreach inst [$block getInsts] {
+            if {![string match "spare_${group}_*" [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] == 0} {
+            error "report_leaf_room: group $group has no cells"
+        }
+        dict set centres $group [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        dict set room $group [list 0 0 0 0 ""]
+    }
+    set total_leaves 0
+    set total_free 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads 0
+        set leaf 0
+        set spare_sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+                set leaf 1
+            }
+            if {[string match spare_* [[$iterm getInst] getName]]} {
+                lappend spare_sinks [$iterm getInst]
+            }
+        }
+        if {!$leaf || $driver eq ""} continue
+        lassign [pin_center $driver] x y
+        set nearest ""
+        set distance 0
+        dict for {group centre} $centres {
+            set d [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) / $dbu}]
+            if {$nearest eq "" || $d < $distance} {
+                set nearest $group
+                set distance $d
+            }
+        }
+        set free [expr {max(0, $fanout_limit - $loads)}]
+        lassign [dict get $room $nearest] leaves room_free near_leaves near_free spare_leaves
+        incr leaves
+        incr room_free $free
+        if {$distance <= $leaf_radius} {
+            incr near_leaves
+            incr near_free $free
+        }
+        foreach inst $spare_sinks {
+            lassign [$inst getLocation] sx sy
+            lappend spare_leaves [format %.0f [expr {hypot($x - $sx, $y - $sy) / $dbu}]]
+        }
+        dict set room $nearest [list $leaves $room_free $near_leaves $near_free $spare_leaves]
+        incr total_leaves
+        incr total_free $free
+    }
+    puts [format "%-12s %7s %6s %12s %10s  %s" group leaves free "near leaves" "near free" "spare flop to leaf driver (um)"]
+    dict for {group entry} $room {
+        lassign $entry leaves room_free near_leaves near_free spare_leaves
+        puts [format "%-12s %7d %6d %12d %10d  %s" $group $leaves $room_free $near_leaves $near_free [lsort -integer $spare_leaves]]
+    }
+    puts "leaf room: $total_leaves leaves, $total_free free loads at a fanout limit of $fanout_limit"
+}
