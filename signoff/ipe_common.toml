@@ -74,14 +74,3 @@ reason = "status bundle, held from before the acknowledge rises and taken by the
 # taking turns, cross the block's TopMetal1 stripes.
 [power]
 workload = "test=workload"
-
-# ---------------------------------------------------------------------------
-# Design rule decks
-# ---------------------------------------------------------------------------
-# The kit's extra rules run on one core each. On the final base GDS, with
-# every tool's time-out tripled, they passed with no marker in 285 minutes,
-# the latch-up rules LU.c and LU.c1 alone taking 276. The whole runs keep to
-# the main rules, as the command provides for IHP blocks of over 10,000
-# cells.
-[decks]
-extra_rules = false

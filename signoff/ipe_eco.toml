@@ -2,32 +2,12 @@
 # ipe_eco.toml : sign-off configuration of the saturation revision
 # ===========================================================================
 
-include = ["signoff/ipe.limits.toml", "signoff/ipe_power_sources.toml", "signoff/ipe_common.toml"]
-design  = "build/eco/src/design.json"
+include = ["signoff/ipe.limits.toml", "signoff/ipe_power_sources.toml", "signoff/ipe_common.toml", "signoff/ipe_eco_files.toml"]
 
 # ---------------------------------------------------------------------------
-# Build results
+# Design rule decks
 # ---------------------------------------------------------------------------
-# The netlist is the patched RTL synthesized anew, so that equiv proves the
-# revision's layout against the changed function.
-[files]
-synth = "build/eco/synth.v"
-def   = "build/eco/5_final.def"
-gds   = "build/eco/5_final.gds"
-
-# ---------------------------------------------------------------------------
-# Frozen base
-# ---------------------------------------------------------------------------
-[frozen]
-start  = "build/ipe/13_final.def"
-keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["saturated_count*", "u_smp_b*.full_scale*", "u_window_sum.*_saturated*", "u_neighbor_sum.own_saturated*"]
-reason = "the revision's 19 new registers, which the specification lets join the existing clock-tree leaf nets; each joins a leaf with a load left under the kit's fanout limit of 8, and no tree cell is added, moved or resized"
-
-[[goal]]
-figure = "cells_added"
-max    = 250
-
-[[goal]]
-figure = "cells_moved"
-max    = 400
+# As for the base revision; signoff/ipe_eco_drc_extra.toml runs the extra
+# rules alone.
+[decks]
+extra_rules = false
