@@ -165,11 +165,56 @@ The confirmation run full-6 (commit 95ee54f) gave the same figures and
 ``SIGNOFF PASS ipe_eco: 30 passed``, its record check now comparing with
 runs/signoff.csv, and the revision's own checks passed again.
 
-5 Not done
+5 Rebuild on the 1.1 base
+=========================
+
+Release 1.1 rebuilds the revision with the same patches and stage scripts
+on the 1.1 base, which carries spare groups beside the unread read pins
+and a free load on every clock leaf (runs/spare_cells.rst, run spare-3).
+One rule changed in flow/eco_delta.tcl: a new register takes the nearest
+leaf of its unit's registers only where one lies within 150 um, and
+otherwise the nearest leaf with a free load below the same clock root.
+
+.. list-table:: The revision on the 1.0 and the 1.1 base
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (full-5)
+     - 1.1 (spare-3)
+   * - Cells added (logic, flops, repair)
+     - 225 (164, 19, 42)
+     - 240 (164, 19, 57)
+   * - Base cells moved, resized, removed
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Nets routed anew
+     - 724
+     - 806
+   * - Full-scale flags: distance to their clock leaf
+     - 243 to 288 um
+     - 78 to 93 um
+   * - Window-sum flags: distance to their clock leaf
+     - 32 to 409 um
+     - 31 to 410 um
+   * - Setup and hold slack in the flow (slow, fast)
+     - +0.418, +0.122 ns
+     - +0.369, +0.120 ns
+
+The four full-scale flags now join the leaves of the spare flops of groups
+sample_w0 and sample_w2 (clknet_leaf_42_clk and clknet_leaf_234_clk), a
+third of the way they took on the 1.0 base. The revision uses no spare
+cell: it is built by its own scripts as in 1.0, with new cells in free
+sites, and the spares stay tied and in place (the final stage's spare check
+passes on it). The repair added 15 more cells than on 1.0, 45 of the 57 on
+nets over the load limit from the compare logic at the unread read pins.
+The window-sum flags are clocked through the window-sum clock gate, whose
+leaves the spare flops do not share, so their distances are unchanged.
+
+6 Not done
 ==========
 
-- The plan kept clock-leaf fanout beside the sample macros' read pins. The
-  base layout did not, so the revision's flags travel about 290 um to their
-  leaves.
+- On the 1.0 base the flags travelled about 290 um to their leaves; on the
+  1.1 base they travel at most 93 um (section 5). The window-sum flags still
+  take a leaf up to 410 um away.
 - The added logic is written at the netlist boundary by hand, so its
   correctness rests on the equivalence proofs and on the revision's bench.

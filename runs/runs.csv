@@ -14,3 +14,8 @@ full-5-eco,2026-12-22,fbe6479,whole sign-off of both revisions: saturation,+0.41
 full-6,2026-12-22,95ee54f,whole sign-off of both revisions (confirmation),+0.430,0.000,+0.121,0,0,58.4,31645,829399,runs/base_closure.rst
 drc-extra-1,2026-12-22,a719c2a (same DEF as full-5),DRC with the kit's extra rules (patience 3),,,,,0,,,,runs/base_closure.rst
 full-6-eco,2026-12-22,95ee54f,whole sign-off of both revisions (confirmation): saturation,+0.418,0.000,+0.122,0,0,58.4,31760,832632,runs/eco_saturation.rst
+spare-1,2026-12-23,797288d with channel A groups at the middle of all read pins (not committed),spare groups and leaf clusters of 7 (flow's final stage),+0.840,0.000,+0.135,,,,31645 + 418 spare,,runs/spare_cells.rst
+spare-2,2026-12-23,797288d with the ECO's nearest same-root leaf first (not committed),channel A groups at the unread read pins (flow's final stage),+0.713,0.000,+0.123,0,,,31645 + 418 spare,,runs/spare_cells.rst
+spare-2-eco,2026-12-23,797288d with the ECO's nearest same-root leaf first (not committed),saturation ECO on spare-2: 264 added and a recovery miss,-0.100,-0.100,+0.123,,,,264 added,,runs/spare_cells.rst
+spare-3,2026-12-23,797288d,1.1 base: sign-off --only slack electrical clocks routing antenna,+0.452,0.000,+0.116,0,,,31645 + 418 spare,,runs/spare_cells.rst
+spare-3-eco,2026-12-23,797288d,saturation ECO on the 1.1 base (flow's final stage),+0.369,0.000,+0.120,,,,240 added,,runs/eco_saturation.rst

@@ -1,0 +1,149 @@
+.. ===========================================================================
+.. spare_cells.rst : spare groups and clock-leaf room in the 1.1 base
+.. ===========================================================================
+
+===================================================
+Run record: spare cells and clock-leaf room (1.1)
+===================================================
+
+Release 1.1 adds spare-cell groups and free clock loads to the base layout,
+so that a later fix can be made in the metal layers alone (floorplan,
+section 8). Three runs led to the layout that release 1.1 ships. Each was
+built with eight threads from synthesis, and the saturation revision was
+rebuilt on each by its own scripts. Slack in the table is the flow's own,
+from the final stage's log, except where sign-off is named.
+
+1 Runs
+======
+
+.. list-table:: Runs of the spare groups and the saturation ECO on them
+   :header-rows: 1
+   :widths: 10 36 18 36
+
+   * - Run
+     - Change
+     - Base (flow)
+     - Saturation ECO on it
+   * - spare-1
+     - 11 groups, channel A groups in the middle of all read pins of a
+       column; leaf clusters of 7
+     - setup +0.840, hold +0.135 ns; mean register clock 3.45 ns
+     - 227 cells added, 0 moved, +0.837 / +0.135 ns; full-scale flags on
+       leaves 243 to 288 um away
+   * - spare-2
+     - channel A groups beside the unread read pins; the ECO takes the
+       nearest leaf among its unit's and the same root's
+     - setup +0.713, hold +0.123 ns; mean register clock 4.39 ns
+     - 264 cells added (over 250), recovery miss of -0.100 ns
+   * - spare-3
+     - the ECO takes its unit's nearest leaf within 150 um, else the
+       nearest leaf of the same root
+     - as spare-2 (same DEF)
+     - 240 cells added, 0 moved, +0.369 / +0.120 ns; flags on leaves 78
+       to 93 um away
+
+spare-1 showed why the flags found no near leaf. Their aims lie at the
+unread read pins (samples 0 to 2 of column 0, 13 to 15 of column 2), where
+the base has no register and so no leaf at all: no leaf with a free load
+lay within 50 um of any of the four aims. Groups in the middle of all read
+pins, 210 um from those pins, did not change that. spare-2 moved the
+channel A groups of columns 0 and 2 beside the unread pins, so that their
+spare flops bring leaves there. The ECO's first rule still took the
+nearest leaf of the flag's own unit, the read-capture leaves 243 um and
+more away, since the capture registers stand in a packed row with no free
+sites around them. Taking the nearest leaf of the same root instead brought
+the flags within 93 um, but also moved the saturated count's registers
+onto an earlier leaf (3.03 ns against about 3.4 ns), where the reset's
+recovery check failed:
+
+.. code-block:: text
+
+   Endpoint: saturated_count[8]$_DFFE_PN0P_ (recovery check against rising-edge clock clk)
+                            3.030   12.463   clock network delay (propagated)
+                                    -0.100   slack (VIOLATED)
+
+spare-3 keeps a register on its unit's leaves, whose clock arrival its
+paths were timed with, where one lies within 150 um, and only otherwise
+takes the nearest leaf of the same root. The count registers then joined
+their unit's leaves again, and only the four flags and the window-sum flags
+that have no unit leaf near took others.
+
+2 Sign-off figures of spare-3
+=============================
+
+The whole sign-off of release 1.1 is recorded in runs/runs.csv and the
+README. Before it, ``signoff run signoff/ipe.toml --only
+slack,electrical,clocks,routing,antenna`` on the spare-3 base gave a pass
+on all five groups. The table sets it beside release 1.0 (run full-5).
+
+.. list-table:: Base layout, release 1.0 against spare-3
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (full-5)
+     - spare-3
+   * - Setup slack, slow corner
+     - +0.430 ns
+     - +0.452 ns
+   * - Hold slack, fast corner
+     - +0.121 ns
+     - +0.116 ns
+   * - Port skew, clk, slow corner
+     - 0.394 ns
+     - 0.424 ns (limit 0.5)
+   * - Mean register clock arrival, slow corner
+     - 3.39 ns
+     - 4.37 ns
+   * - Clock tree buffers of clk at the tree stage
+     - 2,577
+     - 2,390
+   * - Global route, overflow of the first routes
+     - 11,773 tracks
+     - 14,047 tracks
+   * - Global route, overflow at the end
+     - 0
+     - 0
+   * - Design area in the final stage (macros included)
+     - 2,866,113 um2
+     - 2,877,884 um2
+
+Setup and the end of global routing are as good as in 1.0. Hold at the fast
+corner is 5 ps lower, so about 0.1 ns stays for a change, as in 1.0. The
+first routes overflow 19% more, from the spare groups in the channels, and
+the router cleared them as before.
+
+The clock tree came out about 1 ns later at the slow corner. Its trunk from
+the clk pin is a chain of single-fanout inverters in both layouts, but in
+spare-2 and spare-3 the tree builder sized its first twelve stages with
+sg13g2_inv_1 and sg13g2_inv_2 at 0.10 to 0.15 ns each, where 1.0 used
+sg13g2_inv_8 at 0.05 ns (report_checks with the expanded clock path to
+u_window_sum.window[2][12], on 1.0's tree stage rebuilt from commit 9215a6a
+and on spare-3). spare-1, whose groups stood further from the west edge,
+had a mean register clock of 3.45 ns with the same settings, so the later
+trunk came with moving the channel A groups, whose group sample_w0 now
+stands 213 um from the clk pin. Why the tree builder then sizes the trunk
+down was not found. The port skew grew by 30 ps with it and stays within
+its limit, and every port budget is met. The cause was found after the extra DRC
+rules had been started on this layout, which take five hours, so the tree
+was not built again for this release.
+
+3 Spare check
+=============
+
+The final stage's spare check fails on a bad layout. On the spare-3 final
+database, with one spare removed, one spare's input taken off its tie net
+and one spare's placement released, it reported:
+
+.. code-block:: text
+
+   check_spares: FAIL spare_cleaning_xor2_1_1 is missing
+   check_spares: FAIL spare_moments_nand2_1_0/A is not on a tie cell of its group
+   check_spares: FAIL spare_ahb_inv_1_2 is PLACED, not fixed
+   check_spares: 3 faults
+
+4 Not done
+==========
+
+No metal-only change has yet been made with the spares, so the procedure of
+the floorplan's section 8.3 is written but not exercised. The tree was not
+rebuilt to recover the 1 ns of insertion delay (section 2).
