@@ -407,9 +407,12 @@ proc tree_root {net} {
     $net getName
 }
 
-# Nets of each tree pin of the base registers, with their roots
+# Nets of each tree pin of the base registers, with their roots. Clock
+# gates are left out: the tree brings their clock well ahead of the
+# registers', so a register on a gate's net would be clocked early.
 set tree_nets [dict create]
 foreach inst [dict values $registers] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
     foreach pin {CLK RESET_B SCE} {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
