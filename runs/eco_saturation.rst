@@ -171,25 +171,30 @@ runs/signoff.csv, and the revision's own checks passed again.
 Release 1.1 rebuilds the revision with the same patches and stage scripts
 on the 1.1 base, which carries spare groups beside the unread read pins
 and a free load on every clock leaf (runs/spare_cells.rst, run spare-3).
-One rule changed in flow/eco_delta.tcl: a new register takes the nearest
+Two rules changed in flow/eco_delta.tcl. A new register takes the nearest
 leaf of its unit's registers only where one lies within 150 um, and
-otherwise the nearest leaf with a free load below the same clock root.
+otherwise the nearest leaf with a free load below the same clock root. The
+nets that clock a clock gate are no longer leaves that a register may join:
+in run spare-3-eco two saturated-count registers joined the parameter
+gate's net, clocked 1.1 ns ahead of the registers, and sign-off's port skew
+check failed at 1.07 ns (limit 0.5). Run spare-4-eco is the revision with
+both rules.
 
 .. list-table:: The revision on the 1.0 and the 1.1 base
    :header-rows: 1
 
    * - Figure
      - 1.0 (full-5)
-     - 1.1 (spare-3)
+     - 1.1 (spare-4-eco)
    * - Cells added (logic, flops, repair)
      - 225 (164, 19, 42)
-     - 240 (164, 19, 57)
+     - 234 (164, 19, 51)
    * - Base cells moved, resized, removed
      - 0, 0, 0
      - 0, 0, 0
    * - Nets routed anew
      - 724
-     - 806
+     - 794
    * - Full-scale flags: distance to their clock leaf
      - 243 to 288 um
      - 78 to 93 um
@@ -198,14 +203,14 @@ otherwise the nearest leaf with a free load below the same clock root.
      - 31 to 410 um
    * - Setup and hold slack in the flow (slow, fast)
      - +0.418, +0.122 ns
-     - +0.369, +0.120 ns
+     - +0.712, +0.123 ns
 
 The four full-scale flags now join the leaves of the spare flops of groups
 sample_w0 and sample_w2 (clknet_leaf_42_clk and clknet_leaf_234_clk), a
 third of the way they took on the 1.0 base. The revision uses no spare
 cell: it is built by its own scripts as in 1.0, with new cells in free
 sites, and the spares stay tied and in place (the final stage's spare check
-passes on it). The repair added 15 more cells than on 1.0, 45 of the 57 on
+passes on it). The repair added 9 more cells than on 1.0, 45 of the 51 on
 nets over the load limit from the compare logic at the unread read pins.
 The window-sum flags are clocked through the window-sum clock gate, whose
 leaves the spare flops do not share, so their distances are unchanged.

@@ -18,4 +18,5 @@ spare-1,2026-12-23,797288d with channel A groups at the middle of all read pins 
 spare-2,2026-12-23,797288d with the ECO's nearest same-root leaf first (not committed),channel A groups at the unread read pins (flow's final stage),+0.713,0.000,+0.123,0,,,31645 + 418 spare,,runs/spare_cells.rst
 spare-2-eco,2026-12-23,797288d with the ECO's nearest same-root leaf first (not committed),saturation ECO on spare-2: 264 added and a recovery miss,-0.100,-0.100,+0.123,,,,264 added,,runs/spare_cells.rst
 spare-3,2026-12-23,797288d,1.1 base: sign-off --only slack electrical clocks routing antenna,+0.452,0.000,+0.116,0,,,31645 + 418 spare,,runs/spare_cells.rst
-spare-3-eco,2026-12-23,797288d,saturation ECO on the 1.1 base (flow's final stage),+0.369,0.000,+0.120,,,,240 added,,runs/eco_saturation.rst
+spare-3-eco,2026-12-23,797288d,saturation ECO on the 1.1 base: port skew 1.07 ns at sign-off (--only clocks),+0.369,0.000,+0.120,,,,240 added,,runs/spare_cells.rst
+spare-4-eco,2026-12-23,5fa0ad0,saturation ECO on the 1.1 base without clock-gate nets (flow's final stage),+0.712,0.000,+0.123,,,,234 added,,runs/eco_saturation.rst

@@ -8,7 +8,7 @@ Run record: spare cells and clock-leaf room (1.1)
 
 Release 1.1 adds spare-cell groups and free clock loads to the base layout,
 so that a later fix can be made in the metal layers alone (floorplan,
-section 8). Three runs led to the layout that release 1.1 ships. Each was
+section 8). Four runs led to the layouts that release 1.1 ships. Each was
 built with eight threads from synthesis, and the saturation revision was
 rebuilt on each by its own scripts. Slack in the table is the flow's own,
 from the final stage's log, except where sign-off is named.
@@ -31,7 +31,8 @@ from the final stage's log, except where sign-off is named.
      - 227 cells added, 0 moved, +0.837 / +0.135 ns; full-scale flags on
        leaves 243 to 288 um away
    * - spare-2
-     - channel A groups beside the unread read pins; the ECO takes the
+     - channel A groups beside the unread read pins, where the base layout
+       of release 1.1 stands from here on; the ECO takes the
        nearest leaf among its unit's and the same root's
      - setup +0.713, hold +0.123 ns; mean register clock 4.39 ns
      - 264 cells added (over 250), recovery miss of -0.100 ns
@@ -40,6 +41,11 @@ from the final stage's log, except where sign-off is named.
        nearest leaf of the same root
      - as spare-2 (same DEF)
      - 240 cells added, 0 moved, +0.369 / +0.120 ns; flags on leaves 78
+       to 93 um away; port skew 1.07 ns at sign-off (limit 0.5)
+   * - spare-4
+     - the ECO's registers no longer join a clock gate's net
+     - as spare-2 (same DEF)
+     - 234 cells added, 0 moved, +0.712 / +0.123 ns; flags on leaves 78
        to 93 um away
 
 spare-1 showed why the flags found no near leaf. Their aims lie at the
@@ -64,9 +70,20 @@ recovery check failed:
 
 spare-3 keeps a register on its unit's leaves, whose clock arrival its
 paths were timed with, where one lies within 150 um, and only otherwise
-takes the nearest leaf of the same root. The count registers then joined
-their unit's leaves again, and only the four flags and the window-sum flags
-that have no unit leaf near took others.
+takes the nearest leaf of the same root. The four flags kept their near
+leaves, but two count registers joined the net that clocks the parameter
+unit's clock gate, which the tree brings 1.1 ns ahead of the registers.
+They drive record ports, so sign-off's port skew check failed (``signoff
+run signoff/ipe_eco.toml --only slack,electrical,clocks,frozen,goals``):
+
+.. code-block:: text
+
+   fail port_skew/func/slow_1p08V_125C/clk: 1.07 ns (at most 0.5),
+        saturated_count[9]$_DFFE_PN0P_/CLK at 3.308, mean 4.378
+
+spare-4 leaves clock gates' nets out of the leaves that a new register may
+join. The count registers then joined register leaves, among them the
+spare flops' leaf of group parameters.
 
 2 Sign-off figures of spare-3
 =============================
