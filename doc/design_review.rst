@@ -114,12 +114,14 @@ testbench runs (tb/, ``+test=NAME``), the reference model checks
      - Detection at the macro pins of channel A in columns 0 and 2, free
        sites and clock-leaf fanout reserved there.
      - the revision adds one registered full-scale flag in each of the
-       four wrappers instead of capture registers; the ECO stage found 450
-       to 650 free sites within 20 um of each pin group but no clock leaf
-       with a free load within 50 um, since the base layout did not keep
-       leaf fanout there, so the flags join leaves about 290 um away;
-       the revision's layout adds 225 cells and moves none (run eco-1 in
-       runs/eco_saturation.rst)
+       four wrappers instead of capture registers. On the 1.0 base no
+       clock leaf lay within 50 um of the pins, so the flags joined leaves
+       about 290 um away (run eco-1). The 1.1 base places spare groups
+       sample_w0 and sample_w2 beside these pins, whose spare flops bring
+       leaves there, and keeps a free load on every leaf: the flags join
+       those leaves 78 to 93 um away, and the revision adds 234 cells and
+       moves none (run spare-4-eco, runs/eco_saturation.rst section 5;
+       sign-off in the release run of the README)
    * - R12
      - SRAM hold was read at an 8 ps clock slew; at a realistic slew it is
        about 1.1 ns and the clock lead fell short.

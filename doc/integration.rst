@@ -593,8 +593,36 @@ their test ports are tied off. Each ``scan_out`` pin follows the last
 flip-flop of its chain in functional operation too, so it toggles and must
 not be used there.
 
-9 Limits of the block's checks
+9 Spare cells and late changes
 ==============================
+
+The base layers hold 11 groups of spare cells for a functional fix that
+must be made after the base layers are released, by a change of the metal
+and via layers alone. Each group holds 26 logic cells (two-input NAND, NOR,
+AND, OR and XOR, inverters, 2:1 multiplexers, AOI and OAI gates and
+buffers), 4 scan flip-flops and its tie cells, and stands beside the unit
+that it serves: three in channel A beside the sample macros' read pins,
+three beside the neighbour-sum unit, one each beside the pixel table, the
+cleaning, moment and parameter units and the AHB slave. The 418 cells
+(6,027 um2) take no part in the function and are not counted among the
+design's cells. The block's floorplan document, section 8, gives the mix,
+the places and the sizing.
+
+Every spare is named ``spare_<group>_<cell>_<n>``, is fixed in place, and
+has its inputs on tie cells of its group. Logic spares have their outputs
+open. Spare flip-flops are clocked from leaves of their own region (``hclk``
+in the AHB group), sit in the scan chains of section 8, and have D tied low
+and their reset tied high. A change that uses a spare flip-flop reconnects
+its D, Q and, where needed, reset pins only, so the chains keep their
+lengths and order. Every clock leaf of the base keeps at least one free
+load under the kit's fanout limit of 8, 2,263 free loads in all, for a
+register that a change adds or moves to another leaf.
+
+The saturation revision of release 1.1 uses no spare: it is built by its
+own ECO with new cells, as in release 1.0, and leaves every spare in place.
+
+10 Limits of the block's checks
+===============================
 
 The block's sign-off covers its own layout at the slow, typical and fast
 corners. The following are not checked by the block, or are open in it.
