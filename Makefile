@@ -206,7 +206,7 @@ ECO_SIGNOFF  := signoff/ipe_eco.toml
 # check, the scan flush and the four-state reset run, the revision's
 # equivalence proof, its runs against the base RTL and the pixel-table
 # tests. Each is run even when an earlier one fails. The crossing proof runs
-# beside all of them, as it can take up to two hours.
+# beside all of them, and its mutant after it.
 signoff: $(FINAL).gds $(POWER_SOURCES) $(ECO_FINAL).gds $(ECO_SOURCES)/design.json
 	@status=0; \
 	$(MAKE) formal > $(BUILD)/formal.log 2>&1 & formal=$$!; \
@@ -227,6 +227,7 @@ signoff: $(FINAL).gds $(POWER_SOURCES) $(ECO_FINAL).gds $(ECO_SOURCES)/design.js
 	$(MAKE) eco-pixel-table || status=1; \
 	wait $$formal || status=1; \
 	cat $(BUILD)/formal.log; \
+	$(MAKE) formal-mutant || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -285,14 +286,12 @@ picture-spares: $(SPARES_DEF)
 # ------------------------------------------------------------------------------
 # The README's test command. Each step stops the run on its first failure;
 # the last line counts the steps.
-# The crossing proof runs outside it (make formal), since its delivery task
-# took from 11 minutes to over an hour with other runs on the machine.
 # The goals are judged in make signoff, since the outline's goal needs the
 # routed layout; the bench itself fails on a record that is not exactly
 # 4,096 cycles after its event.
-CI_STEPS := ci-bench ci-model ci-unit xprop ci-flow ci-equivalence ci-early scan-flush
+CI_STEPS := ci-bench ci-model ci-unit xprop ci-flow ci-equivalence ci-early scan-flush formal formal-mutant
 SIGNOFF_CI := lock,design,bench,mutants,coverage
-.PHONY: $(CI_STEPS) formal
+.PHONY: $(CI_STEPS) formal formal-mutant
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -308,6 +307,9 @@ ci-unit:
 
 formal:
 	bash tests/formal/run.sh
+
+formal-mutant:
+	bash tests/formal/mutant.sh
 
 ci-equivalence: ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/5_stitch.v

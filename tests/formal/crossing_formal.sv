@@ -12,7 +12,9 @@ module crossing_formal #(
   // Quiet fabric cycles after which the written word must be in the core. At
   // 0 the clocks are free and the safety properties are checked; otherwise
   // only delivery is checked, under the clock ratio of the design.
-  parameter int DELIVERY_CYCLES = 0
+  parameter int DELIVERY_CYCLES = 0,
+  // Writes of the threshold register are a free choice at any fabric edge
+  parameter bit FREE_WRITES = 1'b0
 ) (
   (* gclk *) input logic gclk,
 
@@ -29,11 +31,15 @@ module crossing_formal #(
   input  logic        acknowledge_noise,
   input  logic [80:0] status_word_noise,
   input  logic        status_word_valid_noise,
-  input  logic        core_running_noise
+  input  logic        core_running_noise,
+  input  logic        write_choice
 );
 
-  // Commit step of the core half
-  localparam logic [1:0] STEP_COMMIT = 2'd1;
+  // Commit step of the core half, fabric states
+  localparam logic [1:0] STEP_COMMIT       = 2'd1;
+  localparam logic [1:0] STATE_WAIT_LOW    = 2'd0;
+  localparam logic [1:0] STATE_CONFIRM_LOW = 2'd1;
+  localparam logic [1:0] STATE_REQUEST     = 2'd3;
 
   // =========================================================================
   // Clocks and resets
@@ -356,14 +362,22 @@ module crossing_formal #(
   // load, and the commit of that capture with its valid flag set. The safety
   // task shows that a committed capture was settled, so the copy then holds
   // the written word.
-  logic [2:0] core_edges     = 3'd0;
-  logic [7:0] quiet_cycles   = '0;
-  logic       quiet;
-  logic       quiet_loaded   = 1'b0;
-  logic       quiet_captured = 1'b0;
-  logic       delivered      = 1'b0;
+  //
+  // The delivery task sets FREE_WRITES and so cuts the threshold word from
+  // its proof. No delivery check and no handshake decision reads the word,
+  // so every write pattern of the real register is among the free choices.
+  localparam int QUIET_WIDTH = $clog2(DELIVERY_CYCLES + 2);
 
-  assign quiet = rst_n && hresetn;
+  logic [2:0]             core_edges     = 3'd0;
+  logic [QUIET_WIDTH-1:0] quiet_cycles   = '0;
+  logic                   quiet;
+  logic                   written;
+  logic                   quiet_loaded   = 1'b0;
+  logic                   quiet_captured = 1'b0;
+  logic                   delivered      = 1'b0;
+
+  assign quiet   = rst_n && hresetn;
+  assign written = FREE_WRITES ? write_choice : (thresholds != thresholds_next);
 
   always_ff @(posedge gclk) begin
     if (hclk_gate) begin
@@ -371,14 +385,14 @@ module crossing_formal #(
     end else if (clk_gate && core_edges != 3'd7) begin
       core_edges <= core_edges + 3'd1;
     end
-    if (!quiet || (hclk_gate && thresholds != thresholds_next)) begin
+    if (!quiet || (hclk_gate && written)) begin
       quiet_cycles   <= '0;
       quiet_loaded   <= 1'b0;
       quiet_captured <= 1'b0;
       delivered      <= 1'b0;
     end else begin
-      if (hclk_gate && quiet_cycles != 8'hff) begin
-        quiet_cycles <= quiet_cycles + 8'd1;
+      if (hclk_gate && quiet_cycles != QUIET_WIDTH'(DELIVERY_CYCLES)) begin
+        quiet_cycles <= quiet_cycles + 1'b1;
       end
       if (hclk_gate && u_fabric.load) begin
         quiet_loaded <= 1'b1;
@@ -391,6 +405,43 @@ module crossing_formal #(
       end
     end
   end
+
+  // =========================================================================
+  // Worst-case timeline
+  // =========================================================================
+  // Fabric cycles after a write by which each step of the handshake has
+  // happened in the slowest case, where the write follows the load of the
+  // old word and the old request must finish first. Each figure is the
+  // smallest that holds. The steps are proven in one assertion with the
+  // delivery bound. Without them the solver has to relate the cycle count to
+  // the whole handshake at once, which took from 40 minutes to over an hour.
+  localparam int OLD_ACKNOWLEDGED = 4;
+  localparam int OLD_ACK_SEEN     = 6;
+  localparam int OLD_TAKEN        = 7;
+  localparam int ACK_LOW          = 9;
+  localparam int ACK_LOW_SEEN     = 11;
+  localparam int CONFIRMED        = 12;
+  localparam int LOADED           = 13;
+  localparam int REQUESTED        = 14;
+  localparam int CAPTURED         = 16;
+
+  logic       old_request;
+  logic       waiting_low;
+  logic [9:0] late;
+
+  assign old_request = !quiet_loaded && u_fabric.state == STATE_REQUEST;
+  assign waiting_low = u_fabric.state == STATE_WAIT_LOW || u_fabric.state == STATE_CONFIRM_LOW;
+
+  assign late[0] = quiet_cycles >= OLD_ACKNOWLEDGED && old_request && !u_core.acknowledge;
+  assign late[1] = quiet_cycles >= OLD_ACK_SEEN && old_request && !u_fabric.acknowledge_seen;
+  assign late[2] = quiet_cycles >= OLD_TAKEN && !quiet_loaded && !waiting_low;
+  assign late[3] = quiet_cycles >= ACK_LOW && !quiet_loaded && u_core.acknowledge;
+  assign late[4] = quiet_cycles >= ACK_LOW_SEEN && !quiet_loaded && u_fabric.acknowledge_seen;
+  assign late[5] = quiet_cycles >= CONFIRMED && !quiet_loaded && u_fabric.state != STATE_CONFIRM_LOW;
+  assign late[6] = quiet_cycles >= LOADED && !quiet_loaded;
+  assign late[7] = quiet_cycles >= REQUESTED && !delivered && u_fabric.state != STATE_REQUEST;
+  assign late[8] = quiet_cycles >= CAPTURED && !delivered && !quiet_captured;
+  assign late[9] = quiet_cycles >= DELIVERY_CYCLES && !delivered;
 
 `ifdef COVER
   // =========================================================================
@@ -424,11 +475,11 @@ module crossing_formal #(
     end
 
     always_comb begin
-      if (quiet && quiet_cycles >= 8'(DELIVERY_CYCLES)) begin
-        assert (delivered);
+      if (quiet) begin
+        assert (late == '0);
       end
 `ifdef COVER
-      cover (quiet && quiet_cycles == 8'(DELIVERY_CYCLES) && delivered && core_thresholds == thresholds && thresholds != 32'h0258_0078);
+      cover (quiet && quiet_cycles == QUIET_WIDTH'(DELIVERY_CYCLES) && delivered && core_thresholds == thresholds && thresholds != 32'h0258_0078);
 `endif
     end
   end

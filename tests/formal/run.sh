@@ -10,12 +10,12 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_control/formal}
 rtl=${RTL_DIR:-$root/rtl}
 here=$root/tests/formal
-# The delivery task took 11 to 40 minutes when it ended, and once ran past
-# an hour undecided on a busy machine.
-limit=${TIME_LIMIT:-7200}
+# Each task ends within two minutes at a load of 13 to 18 on 15 cores. A
+# task still running at the limit fails like an undecided one.
+limit=${TIME_LIMIT:-1800}
 
 rm -rf "$build"
-tasks="safety delivery cover"
+tasks=${TASKS:-safety delivery cover}
 
 # The tasks are independent, so they run side by side. Each runs in a folder
 # of its own, since tasks of one file share a status database, which fails
