@@ -40,7 +40,7 @@ EQ_DIR       ?= $(BUILD)/eqcheck
 EQ_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS)
 EQ_WALL_S    ?= 3600
 
-define equivalence
+define equivalence_job
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	if grep -q 'sg13g2_sdf' $(EQ_NETLIST); then \
@@ -74,6 +74,25 @@ define equivalence
 	  echo "threads: $(NUM_THREADS)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+endef
+
+define equivalence
+$(equivalence_job)
 	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; \
 	    status=$$?; grep -h "Verdict" run.log; exit $$status
+endef
+
+# Proof expected to fail
+# The job on a netlist with a gate changed passes only on the verdict
+# NOT-EQUIVALENT with exit 1. An equal verdict, no answer (exit 2), a
+# refused input or a crash fails it.
+define equivalence_negative
+$(equivalence_job)
+	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict" run.log; \
+	    if [ $$status -eq 1 ] && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" run.log; then \
+	        echo "negative proof: the changed netlist is told apart"; \
+	    else \
+	        echo "negative proof: expected NOT-EQUIVALENT (exit 1), got exit $$status"; exit 1; \
+	    fi
 endef
