@@ -12,7 +12,7 @@ ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 # The base's routed database, which the Makefile names FINAL further down
 ECO_BASE     := $(BUILD)/13_final
 
-.PHONY: eco eco-sources eco-synth eco-delta eco-layout eco-gds eco-equivalence eco-scan-flush
+.PHONY: eco eco-sources eco-synth eco-delta eco-layout eco-gds eco-equivalence eco-equivalence-negative eco-scan-flush
 
 eco: eco-gds eco-equivalence eco-scan-flush
 
@@ -146,6 +146,25 @@ eco-equivalence: private EQ_DIR      = $(ECO_BUILD)/equivalence
 eco-equivalence: private EQ_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_VIEWS)
 eco-equivalence: $(ECO_FINAL).v $(ECO_BUILD)/synth.v
 	$(equivalence)
+
+# The same job on a copy of the final netlist with the first added NAND2 or
+# NOR2 by name swapped for the other must end not equivalent. SWAP_GATE=no
+# leaves the copy as it is, and the target then fails on the passing proof.
+ECO_NEGATIVE := $(ECO_BUILD)/negative
+SWAP_GATE    ?= yes
+
+eco-equivalence-negative: private BUILD       = $(ECO_BUILD)
+eco-equivalence-negative: private RTL_FILES   = $(ECO_RTL_FILES)
+eco-equivalence-negative: private RTL_SOURCES = $(shell sed -e 's|//.*||' -e '/^ *$$/d' $(ECO_RTL_FILES))
+eco-equivalence-negative: private EQ_NETLIST  = $(ECO_NEGATIVE)/netlist.v
+eco-equivalence-negative: private EQ_DIR      = $(ECO_NEGATIVE)/equivalence
+eco-equivalence-negative: private EQ_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_VIEWS)
+eco-equivalence-negative: $(ECO_FINAL).v $(ECO_BUILD)/synth.v $(ECO_BUILD)/1_delta.base
+	rm -rf $(ECO_NEGATIVE)
+	mkdir -p $(ECO_NEGATIVE)
+	python3 flow/eco_swap_gate.py $(if $(filter no,$(SWAP_GATE)),--keep) \
+	    $(ECO_FINAL).v $(ECO_BUILD)/1_delta.base $(ECO_NEGATIVE)/netlist.v
+	$(equivalence_negative)
 
 # Scan flush through every chain of the revision's netlist
 eco-scan-flush: $(ECO_FINAL).v
