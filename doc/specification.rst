@@ -578,8 +578,7 @@ is low, and gaps between the words of an event are allowed.
 --------------------
 
 All units run at fixed cycles after cycle 0 of an accepted event, whatever
-the image. The slots below are the package constants. Each unit's clock
-gate is enabled only from one cycle before its slot to its end.
+the image. The slots below are the package constants.
 
 .. list-table:: Event schedule
    :header-rows: 1
@@ -607,6 +606,53 @@ falls on its cycles 4,096 to 4,099. The sweep reads 33 rows of 33 slots: slot
 (R, C), R and C from 0 to 32, reads pixel (R, C) when both are below 32 and
 gives the neighbour sum of pixel (R - 1, C - 1) when both are above 0. Row 32
 and column 32 are the look-ahead and read as zero.
+
+8.3 Clock gate windows
+----------------------
+
+Each sweep unit's clock gate is enabled from one cycle before the unit's
+slot to the slot's end, and is disabled at all other times, including a core
+reset and the cycles between events. The gate passes the rising edge that
+ends each enabled cycle, so a gated clock has exactly as many rising edges
+in an event as its gate has enabled cycles. The cleaning unit's slot begins
+with the sweep, because the seed flags enter its acceptance map there. The
+moment unit takes its pairs during the cleaning passes, so its slot is
+theirs.
+
+The enabled cycles of each gate, counted from cycle 0 of the event, are
+listed below.
+
+.. list-table:: Clock gate windows
+   :header-rows: 1
+
+   * - Gate
+     - Unit
+     - Enabled cycles
+     - Rising edges an event
+   * - ``u_cg_window_sum``
+     - ipe_window_sum
+     - 3 to 1,119
+     - 1,117
+   * - ``u_cg_neighbor_sum``
+     - ipe_neighbor_sum
+     - 3 to 1,119
+     - 1,117
+   * - ``u_cg_cleaning``
+     - ipe_cleaning
+     - 3 to 2,759
+     - 2,757
+   * - ``u_cg_moments``
+     - ipe_moments
+     - 1,119 to 2,759
+     - 1,641
+   * - ``u_cg_parameters``
+     - ipe_parameters
+     - 2,759 to 4,079
+     - 1,321
+
+A core reset disables every gate at once, and the next enabled cycle is
+cycle 3 of the next accepted event. With ``test_mode`` and ``scan_en``
+high every gate is enabled whatever the schedule (section 9.1).
 
 9 Clocks, resets and crossing
 =============================

@@ -28,9 +28,9 @@ testbench were written by the model at that value.
 2.1 Structure
 -------------
 
-The testbench (tb/) is written from the specifications alone. It does not
-reach inside the design, override parameters or write files. Its units are
-listed below.
+The testbench (top ``ipe_tb`` in tb/) is written from the specifications
+alone. It does not reach inside the design, override parameters or write
+files. Its units are listed below.
 
 .. list-table:: Testbench units
    :header-rows: 1
@@ -178,6 +178,91 @@ time and figures (``BUILD_DIR`` moves its build folder). The case files are
 rewritten by ``python3 tb/gen_bench_cases.py`` whenever the reference model
 or ``WINDOW_POSITIONS`` changes.
 
+2.5 Clock gate bench
+--------------------
+
+The gated clocks and the macro enables cannot be seen at the ports, and a
+gate held open changes only power. The clock gate bench (top
+``ipe_tb_gates``) therefore holds the testbench of section 2.1 unchanged and
+binds checkers into the design's cells and macros.
+
+A gate checker (``ipe_tb_gate_checker``) is bound into every clock gate
+cell. It finds its unit from the instance path and takes the unit's enabled
+cycles from the partition specification, section 8.3. At every rising edge
+of the gated clock it requires that the core has been out of reset since the
+falling edge before, that an event has been accepted since the last core
+reset, and that the edge ends an enabled cycle of the latest accepted event,
+counted from the framing model's cycle 0. While ``scan_en`` and
+``test_mode`` are both high the gate must instead pass every edge. In the
+cycle after the last enabled cycle the checker requires exactly the stated
+number of edges, unless a core reset has cut the event or a shift has
+opened the gate during it. At the end of a run every gate of the schedule
+must have been found once, with at least as many windows judged as the run
+matched records.
+
+A macro checker (``ipe_tb_macro_checker``) is bound into every SRAM macro
+and requires the macro enable to be low at every clock edge while
+``scan_en`` is high (partition specification, section 9.1).
+
+A failed check is an error of the run, which then ends with ``BENCH
+FAIL``. The checkers are bound to cells and macros rather than connected to
+named nets, because the sign-off command flattens the design for its mutants
+and the nets then lose their names. Since the bench reaches inside the
+design, it is an extra bench of the base revision's sign-off configuration.
+It runs the nine runs of section 2.3 and the shift run below for mutants and
+coverage, but does not count at a release, and the gate-level simulations
+run the testbench of section 2.1 alone. ``TOP=ipe_tb_gates bash tb/run.sh``
+runs it in the simulator.
+
+The shift run (``+test=shift +cases=workload``) holds ``test_mode`` high from
+its start, so the design must work as in functional mode while ``scan_en``
+is low, and the gates must keep to their windows. The first event runs
+whole. In the sweep of the second event, while the words of a third arrive,
+``scan_en`` is raised for 16 cycles, which finds all 13 macros enabled by
+the design. A core reset then drops both events, and the event after it
+must come out whole, so two records must match.
+
+The checks were seen to fail on copies of the RTL with one change each,
+built with ``TOP=ipe_tb_gates RTL_LIST=COPY/files.f bash tb/run.sh``. The
+results are listed below.
+
+.. list-table:: Clock gate bench on changed RTL
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Change
+     - Runs failed
+     - First error
+   * - moment gate enable tied to 1 in ``ipe``
+     - 10 of 10
+     - ``moments clock edge with the core in reset`` (core cycle 1)
+   * - parameter gate enabled to cycle 4,080
+     - 10 of 10
+     - ``parameters clock edge in event cycle 4080, outside cycles 2759
+       to 4079``
+   * - sweep gate enable without reset
+     - 4 of 10 (core_reset, shift, both stream runs)
+     - ``neighbor_sum clock edge with the core in reset``
+   * - moment gate enabled from cycle 1,120
+     - 10 of 10
+     - ``moments clock gave 1640 edges in cycles 1119 to 2759 ..., not
+       1641``
+   * - gate test enable taken from ``test_mode`` alone
+     - 1 of 10 (shift)
+     - ``moments clock edge with no event accepted since reset``
+   * - ``~scan_en`` left out of the three SRAM wrappers
+     - 1 of 10 (shift)
+     - ``...u_pixel_table.u_sram.u_macro_checker enabled while scan_en is
+       high``, and the same for all 13 macros
+   * - parameter gate test enable tied to 0
+     - 1 of 10 (shift)
+     - ``parameters clock gate closed during a shift``
+
+The testbench of section 2.1 passes all its runs on every copy, so none of
+these changes is seen at the ports. A copy of the bench whose parameter
+window ends at cycle 9,000 fails the workload run with ``BENCH FAIL
+workload: clock gate windows``, since no window of that unit is judged.
+
 3 Reference model
 =================
 
@@ -234,14 +319,62 @@ unsettled, which covers metastability and skew between bits. The safety
 task proves that no mixed threshold word is used, that a status copy is
 taken only while settled, that the counters read zero while the core is
 seen in reset and that no status from before the latest core reset is
-shown. The delivery task proves that a written word reaches the core within
-20 quiet ``hclk`` cycles, and the cover task reaches the main sequences. The
-three tasks run side by side, each in a folder of its own. In run full-5
-(``make signoff`` of commit fbe6479) the safety task passed in 19 s, the
-delivery task in 2,376 s and the cover task in 57 s. In earlier runs the
-delivery task had stopped on a status database shared by the tasks, and
-reached its 60-minute limit undecided on a busy machine, the second time in
-run full-6 on the same RTL. Its limit is now two hours.
+shown. The delivery task holds the clocks to the ratio of the design, two
+or three ``clk`` edges in every ``hclk`` cycle, and proves that a written
+word is committed to the core copy within 20 quiet ``hclk`` cycles, the
+bound of the partition specification, section 9.3. The cover task reaches
+the main sequences. The three tasks run side by side, each in a folder of
+its own, and a task that has not ended after 30 minutes fails. Beside other
+jobs at a load of 13 to 18 on 15 cores, every task ends within two minutes
+and the delivery task within about a minute.
+
+The delivery task leaves out the threshold word. A write is a free choice at
+any fabric edge, since neither the delivery check nor the handshake reads
+the word's value. In the same assertion as the bound, the task proves the
+timeline of the slowest delivery, where the write comes just after the old
+word was loaded and the old request has to finish first. Before the
+timeline was added, the task took from 40 minutes to over an hour or ended
+undecided, for the reasons given in the run record of the crossing proof.
+The timeline is listed below, and each figure in it is the smallest that
+holds.
+
+.. list-table:: Timeline of the slowest delivery
+   :header-rows: 1
+   :widths: 16 84
+
+   * - From cycle
+     - Condition, with ``hclk`` cycles counted from the write
+   * - 4
+     - an old request still raised has the core's acknowledge
+   * - 6
+     - an old request still raised sees that acknowledge through the
+       fabric's synchronizer
+   * - 7
+     - the written word is loaded, or the old request is dropped (WAIT_LOW
+       or CONFIRM_LOW)
+   * - 9
+     - the written word is loaded, or the core's acknowledge is low
+   * - 11
+     - the written word is loaded, or the fabric's synchronizer shows the
+       acknowledge low
+   * - 12
+     - the written word is loaded, or the fabric is in CONFIRM_LOW
+   * - 13
+     - the written word is loaded
+   * - 14
+     - the word is committed, or the new request is raised (REQUEST)
+   * - 16
+     - the word is committed, or the core has captured it
+   * - 20
+     - the word is committed
+
+The commit itself comes by cycle 17 in the slowest case, three cycles inside
+the bound: a run with the bound at 17 passes and one at 16 fails.
+
+``make formal-mutant`` (tests/formal/mutant.sh) runs the delivery task on a
+copy of the RTL whose core half never raises its acknowledge, and passes
+only when the task fails. The task fails at cycle 4 of the timeline, and the
+bound alone fails on the same copy.
 
 The proof also answers three surviving mutants that the top-level
 simulation cannot see (section 7). For each, the RTL was copied with the
@@ -292,50 +425,68 @@ The three branches that are not reached are listed below.
 7.1 Draws
 ---------
 
-``signoff run signoff/ipe.toml --only lock,design,bench,goals,mutants -j 6
+``signoff run signoff/ipe.toml --only lock,design,bench,mutants -j 4
 [--seed N]`` draws 30 mutants over all modules and 20 in control logic, and
-runs every testbench run on each. The bars are 85% of the first group and
-70% of the second. A mutant proved to change no output is replaced, and one
-set aside by rule is redrawn. The table gives the draws on the present
-testbench. Before the changes of section 7.2 the default draw caught 27 of
-30 and 16 of 20.
+runs every run of the testbench and of the clock gate bench (section 2.5) on
+each. The bars are 85% of the first group and 70% of the second. A mutant
+proved to change no output is replaced, and one set aside by rule is
+redrawn. The goals are left out of these runs, because the die-area goal
+needs the routed layout. Each draw took 7 to 11 minutes.
+
+The draws on the present benches are listed below. The clock gate bench
+does not count at a release, so the share caught by the testbench of
+section 2.1 alone is also given. It equals what each draw caught before the
+clock gate bench was added. Before the changes of section 7.2 the default
+draw caught 27 of 30 and 16 of 20.
 
 .. list-table:: Mutant draws
    :header-rows: 1
-   :widths: 16 22 22 40
+   :widths: 12 18 13 13 26 18
 
    * - Draw
+     - Run
      - All modules
      - Control logic
+     - Testbench alone
      - Result
    * - default
-     - 28 of 30
-     - 16 of 20
+     - mutants-default-2
+     - 29 of 30
+     - 17 of 20
+     - 28 of 30, 16 of 20
      - pass
    * - ``--seed 2``
-     - 28 of 30
+     - mutants-s2-2
+     - 30 of 30
      - 18 of 20
+     - 28 of 30, 18 of 20
      - pass
    * - ``--seed 3``
-     - 25 of 30
-     - 19 of 20
-     - fail, 83.3% against 85%
+     - mutants-s3-2
+     - 26 of 30
+     - 20 of 20
+     - 25 of 30, 19 of 20
+     - pass
    * - ``--seed 1``
-     - 24 of 30
+     - mutants-s1-2
+     - 26 of 30
      - 15 of 20
-     - fail, 80% against 85%
+     - 24 of 30, 15 of 20
+     - pass
 
-The ``--seed 3`` and ``--seed 1`` draws miss the first bar by one and two
-mutants. Their survivors in the first group cannot be seen at the ports
-(section 7.3), so no better test exists for them and both draws stay below
-the bar.
+At a release the ``--seed 3`` and ``--seed 1`` draws would miss the first
+bar (83.3% and 80% against 85%). Their remaining survivors in the first
+group cannot be seen at the ports, or in the case of the crossing only
+through metastability (section 7.3).
 
 7.2 Survivors answered by tests
 -------------------------------
 
-The survivors below were killed by tests added to existing runs. Each kill
-was first shown with the mutant's simulation on the new cases, and then by
-the draw of section 7.1.
+The survivors below were killed by tests added to existing runs or by the
+clock gate bench (section 2.5). Each kill was first shown with the mutant's
+simulation on the new cases, or for the clock gate bench on a copy of the
+RTL with a similar change written in by hand, and then by the draw of
+section 7.1.
 
 .. list-table:: Survivors killed
    :header-rows: 1
@@ -369,6 +520,25 @@ the draw of section 7.1.
    * - 3, 102
      - ipe_handshake_fabric: no settle after the core is seen leaving reset
      - ahb run, after the lag sweep was added
+   * - default 19; 2, 16; 3, 14; 3, 92
+     - one or all clock gates held open in functional mode (test enable of
+       the window-sum or moment gate inverted or stuck at 1,
+       ``gate_test_enable`` inverted, moment enable stuck at 1)
+     - clock gate bench, every run (ahb first in the draws): gated edges
+       in reset and outside the unit's window
+   * - 2, 12
+     - ipe_sequencer: the sweep gate enable without reset
+     - clock gate bench, shift, core_reset and stream runs: sweep clock
+       edges while the core is in reset
+   * - default 100
+     - ``scan_en`` taken as 1 in ``scan_en & test_mode``
+     - shift run of the clock gate bench: with ``test_mode`` high and
+       ``scan_en`` low every gate opens
+   * - 1, 7; 1, 9
+     - SRAM wrappers: the macro enable of the bank 1 word 0 sample macro,
+       or of row buffer 2's low line macro, ignores ``scan_en``
+     - shift run of the clock gate bench: the macro is enabled while
+       ``scan_en`` is high
 
 7.3 Survivors that cannot be seen at the ports
 ----------------------------------------------
@@ -385,20 +555,6 @@ proof. They are not counted as caught.
    * - Draw, no.
      - Mutant
      - Reason
-   * - default 19; 2, 16; 3, 14; 3, 92
-     - one or all clock gates held open in functional mode (window-sum or
-       moment gate, or every gate, or the moment enable stuck at 1)
-     - Power only. Every gated unit holds or clears its own state from its
-       start pulse and its pipelines drain to zeros, so an open gate leaves
-       every register that another unit reads unchanged. Shown by all nine
-       runs passing with every gate open (default draw, mutant 100 with
-       ``test_mode`` high).
-   * - default 100
-     - ``scan_en`` taken as 1 in ``scan_en & test_mode``
-     - Differs only with ``test_mode`` high and ``scan_en`` low, which is
-       not functional mode (interface specification, section 2.1). Even
-       then it only holds every gate open: all nine runs pass with the
-       mutant on and ``test_mode`` high.
    * - default 29
      - ipe_parameters: the value loaded into the round test's C flag
        inverted, in every load cycle
@@ -427,11 +583,6 @@ proof. They are not counted as caught.
        the reset sums of zero: it writes zeros to column 0 of row buffer 0,
        which row 0 of the sweep rewrites before rows 1 and 2 read it, and
        gives no pixel.
-   * - 2, 12
-     - ipe_sequencer: the sweep gate enable without reset
-     - Differs only while ``rst_n`` is low and in the first cycle after,
-       when the gated units are in reset or idle and the pixel-table port
-       that it selects has no enable.
    * - 2, 104
      - ipe_cleaning: ``pair_last`` with every pair of the third pass
      - The third pass sends its 512 pairs in consecutive cycles, whatever
@@ -460,9 +611,6 @@ proof. They are not counted as caught.
        ``|d|`` or ``|e|`` of at least 2^29 (a + b). Since d^2 is at most Q^2 var(t) a
        (and e^2 at most Q^2 var(t) b), that needs Q above 2^23, beyond 1,024
        pixels of 8,188.
-   * - 1, 7; 1, 9
-     - SRAM wrappers: ``~scan_en`` taken as 1
-     - Differs only with ``scan_en`` high, in shift mode.
    * - 1, 20; 1, 22
      - gradient clip flag inverted in its register (reset value 1), and the
        event threshold copy without reset
@@ -687,13 +835,16 @@ bench,coverage,mutants -j 4`` on the patched copy.
      - 1,128 of 1,128 lines and 510 of 513 branches, the three branches of
        section 6
    * - mutants, default draw
-     - 28 of 30 and 16 of 20, with the survivors of the base draw
-       (section 7.3). One mutant falls in the saturation logic and is
-       caught by the saturation run.
+     - 28 of 30 and 16 of 20, with the survivors that the base draw had
+       before the clock gate bench (section 7). One mutant falls in the
+       saturation logic and is caught by the saturation run.
 
 The pixel-table test on the patched copy passes all 54 cases. The other
-draws of the revision are below. Every survivor outside the saturation
-logic is a survivor of the base draw with the same seed (section 7.3).
+draws of the revision are below. The revision's configuration does not run
+the clock gate bench of section 2.5, so its draws keep the survivors at the
+clock gates and macro enables that the base draws now catch (section 7.2).
+Every other survivor outside the saturation logic is a survivor of the base
+draw with the same seed (section 7.3).
 
 .. list-table:: Mutant draws of the revision
    :header-rows: 1
@@ -766,6 +917,22 @@ clock runs to cycle 1,119, so the flag is low whenever the clock stops, and
 a core reset clears it. Images whose last pixel is saturated pass with the
 mutant. It is equivalent in functional mode.
 
+9.6 Equivalence of the revision
+-------------------------------
+
+``make eco-equivalence`` proves the revision's final netlist equal to the
+patched RTL. ``make eco-equivalence-negative`` runs the same job on a copy
+of that netlist in which the first added two-input NAND or NOR by name
+(eco_saturation_0171, in the increment of the saturated count) is swapped
+for the other, and passes only on a verdict of not equivalent. The checker
+named the count's registers as the points that differ but ended undecided
+(exit 2 after 2,478 s), since a run in which the designs part must hold a
+saturated pixel-table write of a sweep and it found none. The NOR2 of the
+full-scale flag (eco_saturation_0206) ended undecided as well, so the proof
+has not yet been seen to end as not equivalent and the target fails. With
+the copy left unchanged (``SWAP_GATE=no``) the proof passes in 26 s and the
+target fails too.
+
 10 What is not verified
 =======================
 
@@ -778,8 +945,9 @@ The following was not run or cannot be seen by the checks above:
 - pixel-table bit 30 in the sign-off command's runs, which cannot see the
   table (the pixel-table test covers the model's cases only, not the
   testbench's own images or random events);
-- scan shift, since the chains exist only in the stitched netlist
-  (tests/scan/ holds its own check), and the clock gates' test enable;
+- scan shift through the chains, which exist only in the stitched netlist
+  (tests/scan/ holds its own check); the clock gates' test enable and the
+  macro enables during a shift are checked on the RTL alone (section 2.5);
 - metastability and skew at the crossing, which the top-level simulation
   does not model and the crossing proof covers;
 - power, timing and everything after synthesis;

@@ -69,6 +69,8 @@ module ipe_tb;
   logic        hreadyout;
   logic        hresp;
   logic [7:0]  scan_out;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
 
   // hready_hold stands for another slave inserting wait states
   assign hready = hready_hold ? 1'b0 : hreadyout;
@@ -94,8 +96,8 @@ module ipe_tb;
     .hrdata    (hrdata),
     .hreadyout (hreadyout),
     .hresp     (hresp),
-    .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
     .scan_in   (8'h00),
     .scan_out  (scan_out)
   );
@@ -956,6 +958,51 @@ module ipe_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Run: scan test mode
+  // -------------------------------------------------------------------------
+  // test_mode stays high, so the design must work as in functional mode
+  // while scan_en is low. A shift pulse comes in the sweep of the second
+  // event while the third event's words arrive, and the core reset after it
+  // drops both. Gates and macro enables are judged by the clock gate bench.
+
+  localparam int SHIFT_CYCLES = 16;
+
+  task automatic test_shift();
+    longint c0;
+    watchdog_cycles = 3 * EVENT_WORDS + 3 * RECORD_LATENCY + 4000;
+    test_mode = 1'b1;
+    poll_on = 1;
+    @(posedge clk);
+
+    send(0);
+    c0 = core_cycle;
+    wait_core_until(c0 + RECORD_LATENCY + 8);
+
+    send(1 % images.size());
+    c0 = core_cycle;
+    fork
+      u_driver.send_event(2 % images.size(), -1, 1000);
+      begin
+        wait_core_until(c0 + 500);
+        #(DRIVE_SKEW);
+        scan_en = 1'b1;
+        repeat (SHIFT_CYCLES)
+          @(posedge clk);
+        #(DRIVE_SKEW);
+        scan_en = 1'b0;
+      end
+    join
+    u_driver.core_reset(0.3 * period_ns, 3);
+    u_driver.core_release();
+    u_driver.idle(3);
+
+    send(0);
+    c0 = core_cycle;
+    wait_core_until(c0 + RECORD_LATENCY + 8);
+    finish_run(2);
+  endtask
+
+  // -------------------------------------------------------------------------
   // Run selection
   // -------------------------------------------------------------------------
 
@@ -981,6 +1028,7 @@ module ipe_tb;
       "thresholds":   test_thresholds();
       "ahb":          test_ahb();
       "stream":       test_stream();
+      "shift":        test_shift();
       default: begin
         fail("run", $sformatf("unknown test %s", test_name));
         finish_run(0);

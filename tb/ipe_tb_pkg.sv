@@ -303,6 +303,28 @@ package ipe_tb_pkg;
   logic [31:0] fabric_thresh = THRESH_DEFAULT;
 
   // -------------------------------------------------------------------------
+  // Clock gate windows
+  // -------------------------------------------------------------------------
+
+  // Enabled cycles after cycle 0. A gate passes the edge that ends each.
+  typedef struct {
+    string unit;
+    int    first;
+    int    last;
+  } gate_window_t;
+
+  gate_window_t gate_schedule[5] = '{
+    '{"window_sum",      3, 1119},
+    '{"neighbor_sum",    3, 1119},
+    '{"cleaning",        3, 2759},
+    '{"moments",      1119, 2759},
+    '{"parameters",   2759, 4079}
+  };
+
+  // Windows judged, by unit
+  int gate_windows[string];
+
+  // -------------------------------------------------------------------------
   // Record fields
   // -------------------------------------------------------------------------
 

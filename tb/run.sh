@@ -30,13 +30,23 @@ while read -r line; do
   [ -n "${line// /}" ] && rtl+=("$line")
 done < "$rtl_list"
 
-# Runs named as arguments (workload, stream ...), else those of design.json
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+# Bench of design.json, or with TOP=ipe_tb_gates the clock gate bench of the
+# sign-off configuration
+top=${TOP:-ipe_tb}
+if [ "$top" = ipe_tb ]; then
+  read_bench='import json; bench = json.load(open("design.json"))["bench"]'
+else
+  read_bench='import sys, tomllib; bench = [b for b in tomllib.load(open("signoff/ipe.toml", "rb"))["extra_bench"] if b["top"] == sys.argv[1]][0]'
+fi
+mapfile -t bench < <(python3 -c "$read_bench"'; print("\n".join(bench["files"]))' "$top")
+[ ${#bench[@]} -gt 0 ] || { echo "BUILD FAIL: no bench with top $top"; exit 1; }
+
+# Runs named as arguments (workload, stream ...), else those of the bench
 if [ $# -gt 0 ]; then
   runs=()
   for name in "$@"; do runs+=("+test=$name"); done
 else
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t runs < <(python3 -c "$read_bench"'; print("\n".join(bench["plusargs"]))' "$top")
 fi
 
 # Build
@@ -44,7 +54,7 @@ start=$(date +%s.%N)
 verilator --binary --timing --timescale 1ns/1ps -j "$jobs" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL --x-initial unique --x-assign unique \
-  --top-module ipe_tb --Mdir "$build/obj" -o bench \
+  --top-module "$top" --Mdir "$build/obj" -o bench \
   -Irtl "${kit[@]}" "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
     grep -m 20 '%Error' "$build/build.log"
     echo "BUILD FAIL: see $build/build.log"
