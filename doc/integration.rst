@@ -629,14 +629,11 @@ corners. The following are not checked by the block, or are open in it.
 
 - The chip's IR drop down to the feed points of section 7, and the current
   in the chip's straps and vias.
-- The delivery task of the clock-domain crossing proof in the last whole
-  run (full-6), where it ended undecided at its time limit. It passed in
-  run full-5 on the same RTL, and its safety and cover tasks pass.
 - The kit's extra DRC rules in the signed-off runs. The sign-off runs the
   kit's main rules only, as the sign-off command provides for IHP blocks of
-  over 10,000 cells. The extra rules were run once on the base revision's
-  final GDS, with three times the usual time-out, and found no marker in
-  285 minutes. They have not been run on the saturation revision's GDS.
+  over 10,000 cells. The extra rules are run apart on each revision's final
+  GDS, with three times the usual time-out; the README gives their result
+  for release 1.1.
 - Scan paths through the timing models, which describe the functional mode
   only. Scan paths are timed flat, from the netlist, the parasitics and the
   shift-mode constraints.

@@ -20,3 +20,14 @@ spare-2-eco,2026-12-23,797288d with the ECO's nearest same-root leaf first (not 
 spare-3,2026-12-23,797288d,1.1 base: sign-off --only slack electrical clocks routing antenna,+0.452,0.000,+0.116,0,,,31645 + 418 spare,,runs/spare_cells.rst
 spare-3-eco,2026-12-23,797288d,saturation ECO on the 1.1 base: port skew 1.07 ns at sign-off (--only clocks),+0.369,0.000,+0.120,,,,240 added,,runs/spare_cells.rst
 spare-4-eco,2026-12-23,5fa0ad0,saturation ECO on the 1.1 base without clock-gate nets (flow's final stage),+0.712,0.000,+0.123,,,,234 added,,runs/eco_saturation.rst
+formal-1,2026-12-23,working tree with the delivery task of c36e8cf,crossing proof: delivery 55 s; safety 38 s; cover 81 s,,,,,,,,,runs/crossing_proof.rst
+formal-2,2026-12-23,working tree with the delivery task of c36e8cf,crossing proof: delivery 66 s; safety 39 s; cover 94 s,,,,,,,,,runs/crossing_proof.rst
+formal-3,2026-12-23,working tree with the delivery task of c36e8cf,crossing proof: delivery 69 s; safety 33 s; cover 84 s,,,,,,,,,runs/crossing_proof.rst
+formal-4,2026-12-23,working tree with the delivery task of c36e8cf,crossing proof beside a layout run: delivery 53 s; safety 56 s; cover 96 s,,,,,,,,,runs/crossing_proof.rst
+mutants-default-2,2026-12-23,working tree with the gate bench of 9651aff,mutant draw: 29 of 30 and 17 of 20,,,,,,,,,doc/verification.rst
+mutants-s2-2,2026-12-23,working tree with the gate bench of 9651aff,mutant draw --seed 2: 30 of 30 and 18 of 20,,,,,,,,,doc/verification.rst
+mutants-s3-2,2026-12-23,working tree with the gate bench of 9651aff,mutant draw --seed 3: 26 of 30 and 20 of 20,,,,,,,,,doc/verification.rst
+mutants-s1-2,2026-12-23,working tree with the gate bench of 9651aff,mutant draw --seed 1: 26 of 30 and 15 of 20,,,,,,,,,doc/verification.rst
+eco-negative-1,2026-12-23,cefa2ac,revision equivalence with eco_saturation_0171 swapped: undecided after 2478 s (must be not equivalent),,,,,,,,,tools/logs/eco_equivalence_negative.txt
+eco-negative-2,2026-12-23,cefa2ac with the NOR2 of the full-scale flag swapped,revision equivalence with eco_saturation_0206 swapped: undecided after 2182 s,,,,,,,,,tools/logs/eco_equivalence_negative.txt
+pre-7,2026-12-23,c36e8cf,whole sign-off of both revisions without --record (record check fails on the new layout),+0.452,0.000,+0.116,0,0,,31645 + 418 spare,,runs/spare_cells.rst
