@@ -184,10 +184,10 @@ own revision and do not apply to the other.
 ``make views`` also fails when the pin order of the final DEF differs from
 the committed lists of section 3.
 
-The checks gave the results below on both revisions in run full-5 (``make
-signoff`` of commit fbe6479), which writes and checks the views of each.
+The checks gave the results below on both revisions in run full-7 (``make
+signoff`` of commit 9651aff), which writes and checks the views of each.
 
-.. list-table:: View checks, run full-5
+.. list-table:: View checks, run full-7
    :header-rows: 1
 
    * - Check
@@ -204,8 +204,8 @@ signoff`` of commit fbe6479), which writes and checks the views of each.
        equal to those of ipe.pg.v
      - the same
    * - parasitics, total net capacitance (max, nom, min)
-     - 521.8, 465.9, 410.0 pF
-     - 529.8, 473.0, 416.3 pF
+     - 539.6, 481.8, 424.0 pF
+     - 547.9, 489.2, 430.5 pF
    * - constraint files
      - 726 commands each, no Tcl beyond object queries
      - the same
@@ -217,9 +217,10 @@ signoff`` of commit fbe6479), which writes and checks the views of each.
 -------------------------------------
 
 The two revisions share the outline, pins, macros, supply grid and clock
-tree. The saturation revision adds 225 cells (164 logic cells, 19 scan
-flip-flops on existing clock leaves and 42 buffers), moves, resizes or
-removes none of the base's cells, and routes 735 nets anew. Its function
+tree. The saturation revision adds 234 cells (164 logic cells, 19 scan
+flip-flops on existing clock leaves and 51 buffers), moves, resizes or
+removes none of the base's cells, and routes 810 nets anew. It uses none
+of the spare cells of section 9. Its function
 differs only for pixels with a sample at +2,047 and in record word 0 bits
 37:27 (Halfmoon-IPE interface, section 4). Its views are those of its own
 database, and its scan chains are longer by the added flip-flops
@@ -242,7 +243,7 @@ database, and its scan chains are longer by the added flip-flops
      - signoff/ipe_eco.toml, with the base's final DEF frozen
 
 The saturation revision's equivalence proof is the verdict of ``make
-eco-equivalence``, kept in tools/logs/eco_equivalence.txt for run full-5.
+eco-equivalence``, kept in tools/logs/eco_equivalence.txt for run full-7.
 
 3 Pins
 ======
@@ -326,13 +327,13 @@ must stay within them.
 
 The insertion delay from each clock pin to its sinks was measured on the
 routed layout of each revision with its extracted parasitics by ``make
-clock-report`` in run full-5 (commit fbe6479). Each sink's arrival is taken
+clock-report`` in run full-7 (commit 9651aff). Each sink's arrival is taken
 midway between its early and late arrival, and the table below gives the
 mean arrival and the spread from the earliest to the latest sink. The
 saturation revision adds 19 flip-flops to existing leaves of the ``clk``
 tree and changes no tree cell.
 
-.. list-table:: Clock insertion delay, run full-5
+.. list-table:: Clock insertion delay, run full-7
    :header-rows: 1
 
    * - Revision, sinks
@@ -342,55 +343,57 @@ tree and changes no tree cell.
      - Fast corner, mean (ns)
      - Fast corner, spread (ns)
    * - base, clk at registers
-     - 6,704
-     - 3.394
-     - 3.222 to 3.734
-     - 1.462
-     - 1.391 to 1.603
+     - 6,744
+     - 4.185
+     - 4.056 to 4.639
+     - 1.760
+     - 1.699 to 1.937
    * - base, clk at SRAM clock pins
      - 13
-     - 2.303
-     - 2.131 to 2.433
-     - 0.997
-     - 0.930 to 1.056
+     - 3.130
+     - 2.980 to 3.292
+     - 1.312
+     - 1.250 to 1.382
    * - base, hclk at registers
-     - 193
-     - 0.606
-     - 0.600 to 0.611
-     - 0.265
-     - 0.263 to 0.267
+     - 197
+     - 0.706
+     - 0.697 to 0.715
+     - 0.308
+     - 0.304 to 0.312
    * - saturation, clk at registers
-     - 6,723
-     - 3.397
-     - 3.224 to 3.748
-     - 1.463
-     - 1.392 to 1.608
+     - 6,763
+     - 4.187
+     - 4.056 to 4.640
+     - 1.761
+     - 1.699 to 1.938
    * - saturation, clk at SRAM clock pins
      - 13
-     - 2.303
-     - 2.132 to 2.434
-     - 0.997
-     - 0.930 to 1.056
+     - 3.131
+     - 2.980 to 3.293
+     - 1.312
+     - 1.250 to 1.383
    * - saturation, hclk at registers
-     - 193
-     - 0.606
-     - 0.600 to 0.611
-     - 0.265
-     - 0.263 to 0.267
+     - 197
+     - 0.706
+     - 0.697 to 0.715
+     - 0.308
+     - 0.304 to 0.312
 
-The ``clk`` tree enters at the west pin and runs about 1.6 mm east through
-twelve inverters (0.65 ns at the slow corner) to its first fork. The latest
-registers lie under the neighbour-sum clock gate, whose subtree takes
-another 2.3 ns, and the tree builder pads every other branch to match it.
-The insertion delay is therefore set by that subtree, not by the trunk
-(runs/base_closure.rst, section 2.2).
+The ``clk`` tree enters at the west pin and runs east through a trunk of
+single-fanout inverters to its first fork. The latest registers lie under
+the neighbour-sum clock gate, whose subtree takes about 2.3 ns, and the
+tree builder pads every other branch to match it (runs/base_closure.rst,
+section 2.2). In release 1.1 the tree builder sized the first twelve trunk
+stages with small inverters, and the insertion delay at the slow corner
+came out about 0.8 ns later than in release 1.0, whose mean register
+arrival was 3.39 ns (runs/spare_cells.rst, section 2).
 
 The port budgets of section 6 count from the mean register arrival, so the
 chip's clock must reach the registers that exchange data with the block
 balanced to that arrival and not to the clock pin. The timing models give
 the insertion delay as their clock tree paths. Their minimum clock tree path
 is that of the SRAM clock pins, which are clocked ahead of the registers
-(0.96 to 1.27 ns at the slow corner and 0.41 to 0.53 ns at the fast corner
+(0.89 to 1.21 ns at the slow corner and 0.38 to 0.51 ns at the fast corner
 in both revisions) to cover the SRAMs' input hold. The chip's tree should be
 balanced to the maximum path, which is that of the registers.
 
@@ -521,8 +524,8 @@ own net, which gives 496 feed points for each net. A sparser or shifted
 strap grid changes the block's drop and must be analysed again.
 
 The block's own static drop is held to 2% of the supply on each rail. In
-run full-5 it was 0.028% on VDD and 0.023% on VSS at 52.5 mW (base) and
-52.6 mW (saturation revision), with the feed points above. That
+run full-7 it was 0.032% on VDD and 0.025% on VSS at 53.2 mW (base) and
+53.3 mW (saturation revision), with the feed points above. That
 share is the block's alone. The chip's drop in its straps, bumps and
 package, down to the feed points, adds to it and must fit the chip's own
 budget.
@@ -546,22 +549,23 @@ below, with their lengths in its final netlist.
      - scan_in[0] to scan_in[6]
      - scan_out[0] to scan_out[6]
      - clk
-     - 957, 958, 958, 957, 958, 958, 958
+     - 963, 963, 964, 963, 964, 963, 964
    * - 7
      - scan_in[7]
      - scan_out[7]
      - hclk
-     - 193
+     - 197
 
 The chains were traced through build/handoff/base/ipe.v, the netlist of
 the database of section 2.5, by ``make scan-flush
-SCAN_NETLIST=build/handoff/base/ipe.v``, which found all 6,897 flip-flops
-in them, none of them inverting. It then shifted a 49-bit pattern through
-every chain in the simulator and found it at the chain's output after
-exactly the traced number of cycles. The saturation revision adds its
-flip-flops to these chains. Its final netlist holds 6,916 flip-flops in
-chains of 959, 958, 961, 958, 960, 969 and 958 (``clk``) and 193 (``hclk``),
-traced and flushed in the same way in run full-5.
+SCAN_NETLIST=build/handoff/base/ipe.v``, which found all 6,941 flip-flops
+in them (6,897 of the design and 44 spare flip-flops), none of them
+inverting. It then shifted a pattern of about 50 bits through every chain
+in the simulator and found it at the chain's output after exactly the
+traced number of cycles. The saturation revision adds its flip-flops to
+these chains. Its final netlist holds 6,960 flip-flops in chains of 965,
+963, 968, 963, 966, 973 and 965 (``clk``) and 197 (``hclk``), traced and
+flushed in the same way in run full-7.
 
 The scan pins act as listed below. In functional operation ``scan_en`` and
 ``test_mode`` must be low.

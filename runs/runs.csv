@@ -31,3 +31,6 @@ mutants-s1-2,2026-12-23,working tree with the gate bench of 9651aff,mutant draw 
 eco-negative-1,2026-12-23,cefa2ac,revision equivalence with eco_saturation_0171 swapped: undecided after 2478 s (must be not equivalent),,,,,,,,,tools/logs/eco_equivalence_negative.txt
 eco-negative-2,2026-12-23,cefa2ac with the NOR2 of the full-scale flag swapped,revision equivalence with eco_saturation_0206 swapped: undecided after 2182 s,,,,,,,,,tools/logs/eco_equivalence_negative.txt
 pre-7,2026-12-23,c36e8cf,whole sign-off of both revisions without --record (record check fails on the new layout),+0.452,0.000,+0.116,0,0,,31645 + 418 spare,,runs/spare_cells.rst
+full-7,2026-12-23,9651aff,whole sign-off of both revisions with --record (release 1.1): base,+0.452,0.000,+0.116,0,0,58.6,31645 + 418 spare,841170,README.md
+full-7-eco,2026-12-23,9651aff,whole sign-off of both revisions with --record (release 1.1): saturation,+0.450,0.000,+0.116,0,0,58.7,31760 (234 added),844467,runs/eco_saturation.rst
+ci-7,2026-12-23,53c0b7d,make ci from a clean clone with an empty home: 10 passed in 9 min 42 s,,,,,,,,,README.md
