@@ -816,6 +816,13 @@ the registers at the slow corner and at least 0.35 ns ahead at the fast
 corner, which covers the 1.1 ns input hold of the macros and widens the read
 paths (about 7.4 ns access for the 1024x64 at the slow corner).
 
+From release 1.1 the base layers also carry 11 groups of spare cells, 330
+logic cells and scan flip-flops with 88 tie cells, beside the units that
+they serve, and every clock leaf keeps a free load, so that a later fix can
+be made in the metal layers alone (floorplan, section 8). The spares serve
+such changes only. They are not part of the function, and no cell count of
+this specification includes them.
+
 12 Saturation revision
 ======================
 
