@@ -11,47 +11,65 @@ AHB-Lite register slave on a 50 MHz fabric clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final routed base revision of run full-5 (commit
-fbe6479): three columns of sample and line-buffer macros, one for each
-sample word, the pixel table at the bottom of the third column and the
-logic in the channels and the east region.
+The picture shows the final routed base revision of release 1.1 (run
+full-7, commit 9651aff): three columns of sample and line-buffer macros,
+one for each sample word, the pixel table at the bottom of the third column
+and the logic in the channels and the east region.
 
 The block ships in two revisions with one outline and one pin placement.
 The base revision is built by the main flow. The saturation revision
 clamps and counts pixels with a full-scale sample (specification,
 section 12), and is built as an ECO on the base's routed database from the
-patches in eco/.
+patches in eco/. From release 1.1 the base layers also hold 11 groups of
+spare cells beside the units and a free load on every clock leaf, for a
+later fix in the metal layers alone (doc/floorplan.rst, section 8).
 
 ## Status
 
-One `make signoff` from a clean checkout of commit fbe6479 (run full-5,
-eight threads) gave SIGNOFF PASS for signoff/ipe.toml with 28 checks passed
-and for signoff/ipe_eco.toml with 29, none open, and every one of the
-project's own checks passed on both revisions: clock report, pin check,
-views and their check, scan flush through all eight chains, four-state
-reset run, the revision's equivalence proof, its runs on the base RTL
-(which must fail), the pixel-table tests and the crossing proof, whose
-delivery task took 2,376 s. By that run both revisions are signed off.
-
-A second `make signoff` on commit 95ee54f (run full-6), which differs from
-fbe6479 in documents, the run record and CI's check list only, gave SIGNOFF
-PASS again for both (29 and 30 checks, the record check now comparing
-against runs/signoff.csv), and every own check passed except the crossing
-proof's delivery task, which ended undecided at its 60-minute limit. An
-undecided proof is not a pass, so that task is listed in signoff/pending
-and its limit was raised to two hours. No `make signoff` has run with the
-new limit; one `make formal` on commit 33f6cb8 with it was stopped
-undecided after 56 minutes when the session ended.
+Release 1.1 is signed off. One `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit 9651aff (run full-7, eight threads, empty home)
+gave SIGNOFF PASS for signoff/ipe.toml with 28 checks passed and for
+signoff/ipe_eco.toml with 29, none open, and every one of the project's own
+checks passed on both revisions: clock report, pin check, views and their
+check, scan flush through all eight chains, four-state reset run, the
+revision's equivalence proof, its runs on the base RTL (which must fail),
+the pixel-table tests, the crossing proof, whose delivery task took 129 s,
+and the proof's mutant, which must fail. runs/signoff.csv holds the figures
+that the run recorded. The later commits change documents, run records and
+log excerpts only, and signoff/pending, which no longer lists the delivery
+task.
 
 The signed-off DRC runs the kit's main rules, and leaves the kit's extra
 rules out as the command provides for IHP blocks of over 10,000 cells,
-since their slowest groups take hours. The extra rules were run once in
-full on the base revision's final GDS with three times the time-out
-(run drc-extra-1 of commit a719c2a, `--only drc` with
-signoff/ipe_drc_extra.toml): all three DRC items
-passed with no marker after 285 minutes, the latch-up rules LU.c and LU.c1
-taking 276 of them (runs/base_closure.rst, section 3). They have not been
-run on the saturation revision's GDS.
+since their slowest groups take hours. The extra rules are run apart on
+each revision's final GDS with three times the time-out (`signoff run
+signoff/ipe_drc_extra.toml --only drc` and the same with
+signoff/ipe_eco_drc_extra.toml), on GDS streamed from the same DEF as
+full-7's (the files differ only in their date records). Runs drc-extra-2
+(base) and drc-extra-3 (saturation revision) were started on the 1.1
+layouts at 23:48 and 00:07 and had not finished when this README was
+written; 1.0's run on its base GDS took 285 minutes.
+
+Open items and known weaknesses:
+
+- `make eco-equivalence-negative` must see the revision's equivalence proof
+  end as not equivalent on a netlist with one added gate swapped. On both
+  gates tried the checker named the changed gate but ended undecided
+  (2,478 s and 2,182 s), so the target fails and is not part of `make
+  signoff` (doc/verification.rst, section 9.6).
+- The clock tree of the 1.1 base came out about 1 ns later at the slow
+  corner than in 1.0 (mean register arrival 4.37 against 3.39 ns), after
+  the channel A spare groups moved beside the unread read pins. Port skew
+  rose from 0.394 to 0.424 ns and stays within 0.5 ns; the cause inside the
+  tree builder was not found (runs/spare_cells.rst, section 2).
+- No metal-only change has been made with the spares yet, so the procedure
+  of doc/floorplan.rst, section 8.3 is written but not exercised.
+- The gate-window bench counts for the mutation check as an extra bench,
+  which the sign-off command does not count at a release; by the design's
+  own bench alone, the draws of seeds 1 and 3 stay below the 85% bar
+  (doc/verification.rst, section 7).
+- The saturation revision's sign-off runs its mutants without the
+  gate-window bench.
 
 The RTL has not changed since commit 40ec72a, and the saturation revision
 changes it only through eco/rtl.patch. The outline is a core of
@@ -59,28 +77,30 @@ changes it only through eco/rtl.patch. The outline is a core of
 
 ## Targets
 
-The figures are those of run full-5 (commit fbe6479) unless the row names
+The figures are those of run full-7 (commit 9651aff) unless the row names
 another run. Slack is the worst over both modes, with extracted parasitics
 and 5% OCV.
 
 | Target | Specification | Base revision | Saturation revision | State |
 |---|---|---|---|---|
-| Setup, slow corner | 106 MHz (9.433 ns), 0.30 ns uncertainty | +0.430 ns | +0.418 ns | met |
-| Setup, typical and fast corners | as above | +2.193 ns, +3.198 ns | +2.185 ns, +3.194 ns | met |
-| Hold, slow, typical, fast corners | 0.05 ns uncertainty | +0.405, +0.232, +0.121 ns | +0.405, +0.232, +0.122 ns | met |
-| Port budgets | west 4.2 ns in, east 3.8 ns out, AHB 9.0 ns each way | every port path met; worst output setup +1.115 ns (slow), output hold +0.152 ns (fast) | every port path met; worst output setup +1.114 ns (slow), output hold +0.152 ns (fast) | met |
-| Port skew | 0.5 ns (clk), 0.6 ns (hclk) | 0.394 ns, 0.008 ns | 0.407 ns, 0.008 ns | met |
-| SRAM clock lead | about 1.0 ns slow, at least 0.35 ns fast | 0.96 to 1.26 ns slow, 0.41 to 0.53 ns fast (`make clock-report`) | 0.96 to 1.27 ns slow, 0.41 to 0.53 ns fast | met |
-| Static IR drop | 2% a rail | VDD 0.028%, VSS 0.023% at 52.5 mW | VDD 0.028%, VSS 0.023% at 52.6 mW | met |
+| Setup, slow corner | 106 MHz (9.433 ns), 0.30 ns uncertainty | +0.452 ns | +0.450 ns | met |
+| Setup, typical and fast corners | as above | +2.216 ns, +3.154 ns | +2.214 ns, +3.153 ns | met |
+| Hold, slow, typical, fast corners | 0.05 ns uncertainty | +0.366, +0.208, +0.116 ns | +0.366, +0.208, +0.116 ns | met |
+| Port budgets | west 4.2 ns in, east 3.8 ns out, AHB 9.0 ns each way | every port path met; worst output setup +1.197 ns (slow), output hold +0.150 ns (fast) | every port path met; worst output setup +1.190 ns (slow), output hold +0.150 ns (fast) | met |
+| Port skew | 0.5 ns (clk), 0.6 ns (hclk) | 0.424 ns, 0.007 ns | 0.424 ns, 0.007 ns | met |
+| SRAM clock lead | about 1.0 ns slow, at least 0.35 ns fast | 0.89 to 1.21 ns slow, 0.38 to 0.51 ns fast (`make clock-report`) | 0.89 to 1.21 ns slow, 0.38 to 0.51 ns fast | met |
+| Static IR drop | 2% a rail | VDD 0.032%, VSS 0.025% at 53.2 mW | VDD 0.032%, VSS 0.025% at 53.3 mW | met |
 | DRC, main rules | no marker, no waiver | 0 markers (590 rules) | 0 markers (590 rules) | met |
-| DRC, extra rules | no marker | not in the whole runs; 0 markers in run drc-extra-1 (commit a719c2a, same DEF as full-5), 285 minutes | not run | met on base, not run on the revision |
-| LVS | clean | 0 opens, 0 shorts, 576,822 instances | 0 opens, 0 shorts, 576,204 instances | met |
+| DRC, extra rules | no marker | not in the whole runs; run drc-extra-2 not finished | not in the whole runs; run drc-extra-3 not finished | open |
+| LVS | clean | 0 opens, 0 shorts, 574,195 instances | 0 opens, 0 shorts, 573,567 instances | met |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
-| Cells | about 31,000 | 31,645 at the sign-off's synthesis, 6,897 flops | 225 added, 0 moved (at most 250 and 400) | met |
+| Cells | about 31,000 | 31,645 at the sign-off's synthesis, 6,897 flops | 234 added, 0 moved (at most 250 and 400) | met |
+| Spare cells (not in the cell count) | room for a fix of about 20 gates and 4 flops in any unit | 11 groups: 330 spares (286 logic cells, 44 scan flops) and 88 tie cells, 6,027 um2 | the same, none used | met |
+| Clock-leaf room | free loads for added or moved flops | every leaf at most 7 loads under the fanout limit of 8; 2,263 free loads | the same, less the 19 loads that the revision's flops take | met |
 | Macros | 13 | 13 | 13 | met |
-| Outline | 2:1, 53% of the core at RTL freeze | die 3,150.72 x 1,591.38 um, core 3,130.56 x 1,568.70 um; 53.0% at synthesis (`make check-floorplan` on the full-5 layout), 58.4% placed | same, frozen | met |
+| Outline | 2:1, 53% of the core at RTL freeze | die 3,150.72 x 1,591.38 um, core 3,130.56 x 1,568.70 um; 53.0% at synthesis, 58.6% placed | same, frozen | met |
 | Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | routing check passes | routing check passes | met |
-| Crossing proof | safety, delivery, cover | all three pass in full-5, fbe6479 (delivery in 2,376 s); delivery undecided at 60 minutes in full-6, 95ee54f | same crossing RTL | open |
+| Crossing proof | safety, delivery, cover | all three pass; delivery in 129 s (full-7) and 53 to 69 s in runs formal-1 to formal-4; fails on a dropped acknowledge (`make formal-mutant`) | same crossing RTL | met |
 
 ## Tests
 
@@ -102,7 +122,10 @@ The test command is `make ci`. It runs:
   (flow/check_floorplan.tcl);
 - the equivalence proof of the stitched netlist against the RTL;
 - `signoff run signoff/ipe.toml --early` on the placed design;
-- the four-state reset run and the scan flush through every chain.
+- the four-state reset run and the scan flush through every chain;
+- the crossing proof (`make formal`) and its mutant (`make
+  formal-mutant`), which passes only when the delivery task fails on a
+  core that never acknowledges.
 
 Outside CI, `make signoff` builds both revisions from synthesis to GDS, runs
 the whole sign-off on each, and then the project's own checks on each final
@@ -111,8 +134,10 @@ each corner), `make check-pins`, `make views` and `make check-views`, the
 scan flush and the four-state reset run on each final netlist, the
 revision's equivalence proof (`make eco-equivalence`), its saturation runs
 on the base RTL, which must fail (`make eco-bench-on-base`), the pixel-table
-tests, and the crossing proof (`make formal`). `make signoff
-SIGNOFF_ARGS=--record` also writes runs/signoff.csv.
+tests, and the crossing proof (`make formal`) and its mutant. The final
+stage of each layout fails unless every spare cell stands fixed and tied.
+`make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv. `make
+eco-equivalence-negative` is run apart (see Status).
 
 ## Hand-off
 
@@ -123,15 +148,17 @@ the final database, and the pin order. doc/integration.rst gives the
 chip team the pins, clocks, port budgets, supply straps, scan chains and the
 checks that were not run.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tag v1.0. It ships both revisions as built by make from that
-commit: the base revision is the default, and the saturation revision is
-the base's routed database with the ECO of eco/ applied, for use once the
-saturation rule is approved. Their figures are those of run full-5 above.
-Not covered at the release: the kit's extra DRC rules on the saturation
-revision's GDS, and the crossing proof's delivery task of run full-6 (see
-Status).
+Each release ships both revisions as make builds them from its commit: the
+base revision is the default, and the saturation revision is the base's
+routed database with the ECO of eco/ applied, for use once the saturation
+rule is approved.
+
+| Version | Commit | Signed off by | Changes |
+|---|---|---|---|
+| 1.0 | 9215a6a | run full-5 (`make signoff` of commit fbe6479), confirmed by full-6 (commit 95ee54f) | first release of both revisions; the extra DRC rules were run on the base GDS only, and the crossing proof's delivery task ended undecided in full-6 |
+| 1.1 | 9651aff, with later commits on documents and run records only | run full-7 (`make signoff SIGNOFF_ARGS=--record` of commit 9651aff) | spare-cell groups and clock-leaf room in the base; the saturation revision rebuilt on it (234 cells added, 0 moved, flags 78 to 93 um from their leaves); delivery task of the crossing proof restructured; gate-window bench; extra DRC rules on both GDS |
 
 ## Tools
 
