@@ -99,7 +99,8 @@ testbench runs (tb/, ``+test=NAME``), the reference model checks
        written.
      - Medium
      - One 32-bit threshold register.
-     - bench run ``thresholds``; formal proof (no mixed word)
+     - bench run ``thresholds``; crossing proof, safety task (no mixed
+       word), in run full-7
    * - R10
      - An asynchronous reset through a synchronizer could not give the
        fixed release edge, so a start word in the first cycle was lost.
@@ -121,7 +122,7 @@ testbench runs (tb/, ``+test=NAME``), the reference model checks
        leaves there, and keeps a free load on every leaf: the flags join
        those leaves 78 to 93 um away, and the revision adds 234 cells and
        moves none (run spare-4-eco, runs/eco_saturation.rst section 5;
-       sign-off in the release run of the README)
+       SIGNOFF PASS of the revision in run full-7)
    * - R12
      - SRAM hold was read at an 8 ps clock slew; at a realistic slew it is
        about 1.1 ns and the clock lead fell short.
@@ -168,8 +169,10 @@ testbench runs (tb/, ``+test=NAME``), the reference model checks
      - Medium
      - Counters read zero from the reset until a bundle captured after it
        is loaded.
-     - formal proof of the crossing; bench run ``core_reset`` (AHB read in
-       the first cycles after the reset)
+     - crossing proof (safety and delivery tasks, runs
+       formal-1 to formal-4 and full-7, with ``make formal-mutant``
+       failing the delivery task on a dropped acknowledge); bench run
+       ``core_reset`` (AHB read in the first cycles after the reset)
    * - E1
      - The saturation revision's record word 0 bits 37:27 were defined
        only in the specification's section 12; the interface gave no
