@@ -2,9 +2,9 @@
 .. route_clock_tree.rst : first routed runs and the whole sign-off
 .. ===========================================================================
 
-====================================================
+=====================================================
 Run record: first routed layout and its tree (full-1)
-====================================================
+=====================================================
 
 Run full-1 took the placed design of place-3 through the clock and reset
 trees, timing repair on both corners, global and detailed routing, the
