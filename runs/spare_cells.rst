@@ -120,6 +120,9 @@ on all five groups. The table sets it beside release 1.0 (run full-5).
    * - Global route, overflow at the end
      - 0
      - 0
+   * - Static IR drop, VDD and VSS (run full-7 for 1.1)
+     - 0.028%, 0.023% at 52.5 mW
+     - 0.032%, 0.025% at 53.2 mW
    * - Design area in the final stage (macros included)
      - 2,866,113 um2
      - 2,877,884 um2
@@ -127,7 +130,13 @@ on all five groups. The table sets it beside release 1.0 (run full-5).
 Setup and the end of global routing are as good as in 1.0. Hold at the fast
 corner is 5 ps lower, so about 0.1 ns stays for a change, as in 1.0. The
 first routes overflow 19% more, from the spare groups in the channels, and
-the router cleared them as before.
+the router cleared them as before. The static drop rose by 0.004 points on
+VDD and 0.002 on VSS, with 0.7 mW (1.4%) more power on the workload; its
+worst VDD point is now an input buffer at the west edge beside the clock
+entry (12.9, 1133.8 um), and its worst VSS point a trunk inverter of the
+clock tree. The run does not split the added power between the spare
+flops, their tie cells and the changed tree. Both rails stay under 2% by
+a factor of over 60.
 
 The clock tree came out about 1 ns later at the slow corner. Its trunk from
 the clk pin is a chain of single-fanout inverters in both layouts, but in
