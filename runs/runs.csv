@@ -34,3 +34,4 @@ pre-7,2026-12-23,c36e8cf,whole sign-off of both revisions without --record (reco
 full-7,2026-12-23,9651aff,whole sign-off of both revisions with --record (release 1.1): base,+0.452,0.000,+0.116,0,0,58.6,31645 + 418 spare,841170,README.md
 full-7-eco,2026-12-23,9651aff,whole sign-off of both revisions with --record (release 1.1): saturation,+0.450,0.000,+0.116,0,0,58.7,31760 (234 added),844467,runs/eco_saturation.rst
 ci-7,2026-12-23,53c0b7d,make ci from a clean clone with an empty home: 10 passed in 9 min 42 s,,,,,,,,,README.md
+ci-8,2026-12-23,1712d4e,make ci from a clean clone with an empty home: 10 passed in 10 min 6 s,,,,,,,,,README.md
