@@ -1,0 +1,96 @@
+.. ===========================================================================
+.. drc_extra.rst : the kit's extra DRC rules on the 1.1 layouts
+.. ===========================================================================
+
+==========================================================
+Run record: extra DRC rules on the 1.1 GDS (drc-extra-2, 3)
+==========================================================
+
+The whole sign-off runs keep to the kit's main rules (``[decks] extra_rules
+= false`` in signoff/ipe.toml and signoff/ipe_eco.toml). The extra rules
+run apart, ``--only drc`` with every tool's time-out tripled, each run with
+its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/ipe_drc_extra.toml --only drc -j 4 --out build/drc_extra_base
+   signoff run signoff/ipe_eco_drc_extra.toml --only drc -j 4 --out build/drc_extra_eco
+
+Both ran on GDS streamed from the same DEF as run full-7's (sha256 of the
+DEF eaa061ff... for the base and e3d7315c... for the saturation revision).
+The GDS of full-7 differ from them only in their date records.
+
+1 Runs
+======
+
+.. list-table:: Extra DRC runs on the 1.1 layouts
+   :header-rows: 1
+
+   * - Run
+     - GDS
+     - Start
+     - Result
+   * - drc-extra-3a
+     - saturation revision of run spare-3
+     - 23:48
+     - stopped after 19 minutes, since that layout was replaced (run
+       spare-4-eco)
+   * - drc-extra-2
+     - base revision (spare-3, as full-7)
+     - 23:48
+     - every group but the latch-up rules passed with no marker; the latch-up group had not finished when the run was stopped for the release
+   * - drc-extra-3
+     - saturation revision (spare-4-eco, as full-7)
+     - 00:07
+     - every group but the latch-up rules passed with no marker; the latch-up group had not finished when the run was stopped for the release
+
+2 Groups
+========
+
+The command splits the rules into groups, each on one core. The times are
+those that each group's log gives; the groups ran beside the whole sign-off
+runs and the proofs of release 1.1, at a one-minute load of up to 25 on 15
+cores for the first three hours.
+
+.. list-table:: Groups, markers and times
+   :header-rows: 1
+
+   * - Group
+     - Rules
+     - Base
+     - Saturation revision
+   * - main rules, back end
+     - 540
+     - 0 markers, 15 minutes
+     - 0 markers, 11 minutes
+   * - main rules, front end
+     - 41
+     - 0 markers, 10 minutes
+     - 0 markers, 17 minutes
+   * - wells
+     - 9
+     - 0 markers, 13 minutes
+     - 0 markers, 23 minutes
+   * - extra 1, 2, 3
+     - 1 each
+     - 0 markers, 20 to 29 minutes
+     - 0 markers, 22 to 28 minutes
+   * - extra 5
+     - 88
+     - 0 markers, 12 minutes
+     - 0 markers, 15 minutes
+   * - extra 0
+     - 181 front-end rules
+     - 0 markers (179 rules reported), 221 minutes
+     - 0 markers (179 rules reported), 239 minutes
+   * - extra 4
+     - latch-up rules LU.c and LU.c1
+     - not finished after 299 minutes
+     - not finished after 280 minutes
+
+Every group that finished found no marker on either layout. The latch-up group (LU.c and LU.c1), which alone took 276 minutes on the
+1.0 base, had not finished on either layout when the runs were stopped for
+the release, so those two rules are not checked on the 1.1 GDS, and
+neither run gave a verdict. The front-end group took 221 and 239 minutes
+against 155 on the 1.0 base, since the first three hours shared the machine
+with the whole runs; the latch-up group was slowed in the same way.

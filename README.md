@@ -41,17 +41,22 @@ task.
 
 The signed-off DRC runs the kit's main rules, and leaves the kit's extra
 rules out as the command provides for IHP blocks of over 10,000 cells,
-since their slowest groups take hours. The extra rules are run apart on
+since their slowest groups take hours. The extra rules were run apart on
 each revision's final GDS with three times the time-out (`signoff run
 signoff/ipe_drc_extra.toml --only drc` and the same with
 signoff/ipe_eco_drc_extra.toml), on GDS streamed from the same DEF as
-full-7's (the files differ only in their date records). Runs drc-extra-2
-(base) and drc-extra-3 (saturation revision) were started on the 1.1
-layouts at 23:48 and 00:07 and had not finished when this README was
-written; 1.0's run on its base GDS took 285 minutes.
+full-7's (the files differ only in their date records): runs drc-extra-2
+(base) and drc-extra-3 (saturation revision), runs/drc_extra.rst. Every
+group that finished found no marker, the 179 front-end rules included. The
+latch-up rules LU.c and LU.c1 had not finished on either GDS after 299 and
+280 minutes, when the runs were stopped for the release, so neither run
+gave a verdict and those two rules are not checked on the 1.1 GDS. On the
+1.0 base GDS they passed in 276 minutes.
 
 Open items and known weaknesses:
 
+- The kit's latch-up rules LU.c and LU.c1 have not been checked on the 1.1
+  GDS of either revision (above).
 - `make eco-equivalence-negative` must see the revision's equivalence proof
   end as not equivalent on a netlist with one added gate swapped. On both
   gates tried the checker named the changed gate but ended undecided
@@ -91,7 +96,7 @@ and 5% OCV.
 | SRAM clock lead | about 1.0 ns slow, at least 0.35 ns fast | 0.89 to 1.21 ns slow, 0.38 to 0.51 ns fast (`make clock-report`) | 0.89 to 1.21 ns slow, 0.38 to 0.51 ns fast | met |
 | Static IR drop | 2% a rail | VDD 0.032%, VSS 0.025% at 53.2 mW | VDD 0.032%, VSS 0.025% at 53.3 mW | met |
 | DRC, main rules | no marker, no waiver | 0 markers (590 rules) | 0 markers (590 rules) | met |
-| DRC, extra rules | no marker | not in the whole runs; run drc-extra-2 not finished | not in the whole runs; run drc-extra-3 not finished | open |
+| DRC, extra rules | no marker | not in the whole runs; run drc-extra-2: 0 markers in every group that finished; LU.c and LU.c1 not finished after 299 minutes | not in the whole runs; run drc-extra-3: 0 markers in every group that finished; LU.c and LU.c1 not finished after 280 minutes | open (latch-up rules) |
 | LVS | clean | 0 opens, 0 shorts, 574,195 instances | 0 opens, 0 shorts, 573,567 instances | met |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
 | Cells | about 31,000 | 31,645 at the sign-off's synthesis, 6,897 flops | 234 added, 0 moved (at most 250 and 400) | met |
@@ -158,7 +163,7 @@ rule is approved.
 | Version | Commit | Signed off by | Changes |
 |---|---|---|---|
 | 1.0 | 9215a6a | run full-5 (`make signoff` of commit fbe6479), confirmed by full-6 (commit 95ee54f) | first release of both revisions; the extra DRC rules were run on the base GDS only, and the crossing proof's delivery task ended undecided in full-6 |
-| 1.1 | 9651aff, with later commits on documents and run records only | run full-7 (`make signoff SIGNOFF_ARGS=--record` of commit 9651aff) | spare-cell groups and clock-leaf room in the base; the saturation revision rebuilt on it (234 cells added, 0 moved, flags 78 to 93 um from their leaves); delivery task of the crossing proof restructured; gate-window bench; extra DRC rules on both GDS |
+| 1.1 | 9651aff, with later commits on documents and run records only | run full-7 (`make signoff SIGNOFF_ARGS=--record` of commit 9651aff) | spare-cell groups and clock-leaf room in the base; the saturation revision rebuilt on it (234 cells added, 0 moved, flags 78 to 93 um from their leaves); delivery task of the crossing proof restructured; gate-window bench; extra DRC rules on both GDS, the latch-up rules unfinished |
 
 ## Tools
 
