@@ -30,11 +30,11 @@ mutants-s3-2,2026-12-23,working tree with the gate bench of 9651aff,mutant draw 
 mutants-s1-2,2026-12-23,working tree with the gate bench of 9651aff,mutant draw --seed 1: 26 of 30 and 15 of 20,,,,,,,,,doc/verification.rst
 eco-negative-1,2026-12-23,cefa2ac,revision equivalence with eco_saturation_0171 swapped: undecided after 2478 s (must be not equivalent),,,,,,,,,tools/logs/eco_equivalence_negative.txt
 eco-negative-2,2026-12-23,cefa2ac with the NOR2 of the full-scale flag swapped,revision equivalence with eco_saturation_0206 swapped: undecided after 2182 s,,,,,,,,,tools/logs/eco_equivalence_negative.txt
-pre-7,2026-12-23,c36e8cf,whole sign-off of both revisions without --record (record check fails on the new layout),+0.452,0.000,+0.116,0,0,,31645 + 418 spare,,runs/spare_cells.rst
-full-7,2026-12-23,9651aff,whole sign-off of both revisions with --record (release 1.1): base,+0.452,0.000,+0.116,0,0,58.6,31645 + 418 spare,841170,README.md
+pre-7,2026-12-23,c36e8cf,whole sign-off without --record: base 28 passed and only the record check failed on the new layout; stopped in the revision run to free memory,+0.452,0.000,+0.116,0,0,,31645 + 418 spare,,runs/release_1_1.rst
+full-7,2026-12-23,9651aff,whole sign-off of both revisions with --record (release 1.1): base,+0.452,0.000,+0.116,0,0,58.6,31645 + 418 spare,841170,runs/release_1_1.rst
 full-7-eco,2026-12-23,9651aff,whole sign-off of both revisions with --record (release 1.1): saturation,+0.450,0.000,+0.116,0,0,58.7,31760 (234 added),844467,runs/eco_saturation.rst
-ci-7,2026-12-23,53c0b7d,make ci from a clean clone with an empty home: 10 passed in 9 min 42 s,,,,,,,,,README.md
-ci-8,2026-12-23,1712d4e,make ci from a clean clone with an empty home: 10 passed in 10 min 6 s,,,,,,,,,README.md
+ci-7,2026-12-23,53c0b7d,make ci from a clean clone with an empty home: 10 passed in 9 min 42 s,,,,,,,,,runs/release_1_1.rst
+ci-8,2026-12-23,1712d4e,make ci from a clean clone with an empty home: 10 passed in 10 min 6 s,,,,,,,,,runs/release_1_1.rst
 drc-extra-3a,2026-12-23,797288d (spare-3 revision layout),DRC with the kit's extra rules on the saturation revision: stopped after 19 minutes when its layout was replaced,,,,,,,,,runs/drc_extra.rst
 drc-extra-2,2026-12-23,797288d (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3): 0 markers in every finished group; LU.c and LU.c1 unfinished after 299 minutes,,,,,,,,,runs/drc_extra.rst
 drc-extra-3,2026-12-23,5fa0ad0 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 saturation revision (patience 3): 0 markers in every finished group; LU.c and LU.c1 unfinished after 280 minutes,,,,,,,,,runs/drc_extra.rst

@@ -35,9 +35,13 @@ check, scan flush through all eight chains, four-state reset run, the
 revision's equivalence proof, its runs on the base RTL (which must fail),
 the pixel-table tests, the crossing proof, whose delivery task took 129 s,
 and the proof's mutant, which must fail. runs/signoff.csv holds the figures
-that the run recorded. The later commits change documents, run records and
-log excerpts only, and signoff/pending, which no longer lists the delivery
-task.
+that the run recorded, and runs/release_1_1.rst the run's verdict lines.
+The later commits change documents, run records and log excerpts only, and
+signoff/pending, which no longer lists the delivery task and lists the two
+open items below that have figures (the latch-up rules and the negative
+equivalence check). `make ci` passed from clean clones with an empty home
+on commits 53c0b7d (run ci-7, 9 min 42 s) and 1712d4e (run ci-8, 10 min
+6 s).
 
 The signed-off DRC runs the kit's main rules, and leaves the kit's extra
 rules out as the command provides for IHP blocks of over 10,000 cells,
@@ -83,7 +87,8 @@ changes it only through eco/rtl.patch. The outline is a core of
 ## Targets
 
 The figures are those of run full-7 (commit 9651aff) unless the row names
-another run. Slack is the worst over both modes, with extracted parasitics
+another run; the crossing proof's runs formal-1 to formal-4 ran on the
+task of commit c36e8cf, and the extra DRC runs on the full-7 layouts. Slack is the worst over both modes, with extracted parasitics
 and 5% OCV.
 
 | Target | Specification | Base revision | Saturation revision | State |
