@@ -38,3 +38,4 @@ ci-8,2026-12-23,1712d4e,make ci from a clean clone with an empty home: 10 passed
 drc-extra-3a,2026-12-23,797288d (spare-3 revision layout),DRC with the kit's extra rules on the saturation revision: stopped after 19 minutes when its layout was replaced,,,,,,,,,runs/drc_extra.rst
 drc-extra-2,2026-12-23,797288d (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3): 0 markers in every finished group; LU.c and LU.c1 unfinished after 299 minutes,,,,,,,,,runs/drc_extra.rst
 drc-extra-3,2026-12-23,5fa0ad0 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 saturation revision (patience 3): 0 markers in every finished group; LU.c and LU.c1 unfinished after 280 minutes,,,,,,,,,runs/drc_extra.rst
+ci-9,2026-12-23,98db029,make ci from a clean clone with an empty home: 10 passed in 10 min 10 s,,,,,,,,,runs/release_1_1.rst

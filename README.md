@@ -40,8 +40,8 @@ The later commits change documents, run records and log excerpts only, and
 signoff/pending, which no longer lists the delivery task and lists the two
 open items below that have figures (the latch-up rules and the negative
 equivalence check). `make ci` passed from clean clones with an empty home
-on commits 53c0b7d (run ci-7, 9 min 42 s) and 1712d4e (run ci-8, 10 min
-6 s).
+on commits 53c0b7d (run ci-7, 9 min 42 s), 1712d4e (run ci-8, 10 min
+6 s) and 98db029 (run ci-9, 10 min 10 s).
 
 The signed-off DRC runs the kit's main rules, and leaves the kit's extra
 rules out as the command provides for IHP blocks of over 10,000 cells,
