@@ -40,6 +40,15 @@ EQ_DIR       ?= $(BUILD)/eqcheck
 EQ_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS)
 EQ_WALL_S    ?= 3600
 
+# Where the designs start. reset: both resets held for two cycles, and each
+# power-up of the candidate must act as one of the golden (the proofs of
+# the flow). coupled: only the fabric reset is held, and the core's
+# registers power up in any state that is alike in paired bits. settled:
+# no reset, any power-up, compared after a few ticks. The last two claim
+# more than the first, and start the core mid-event, where a run from reset
+# needs over 3,000 cycles to reach the first sweep.
+EQ_START     ?= reset
+
 define equivalence_job
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -62,10 +71,14 @@ define equivalence_job
 	  echo "verilog_design2_top: $(TOP)"; \
 	  echo "liberty_files: [$$(realpath $(EQ_LIBS) | paste -sd, | sed 's/,/, /g')]"; \
 	  echo "coarse_cells: true"; \
-	  echo "golden_x: $$golden_x"; \
-	  echo "mode: replace"; \
-	  echo "reset: {rst_n: 0, hresetn: 0}"; \
-	  echo "reset_cycles: 2"; \
+	  case "$(EQ_START)" in \
+	    reset) echo "golden_x: $$golden_x"; echo "mode: replace"; \
+	           echo "reset: {rst_n: 0, hresetn: 0}"; echo "reset_cycles: 2";; \
+	    coupled) echo "mode: reset"; echo "reset: {hresetn: 0}"; echo "reset_cycles: 2"; \
+	           echo "unset_registers: coupled";; \
+	    settled) echo "mode: settled";; \
+	    *) echo "EQ_START=$(EQ_START) is none of reset, coupled, settled" >&2; exit 1;; \
+	  esac; \
 	  echo "clock: [clk, hclk]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
