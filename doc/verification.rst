@@ -928,10 +928,31 @@ for the other, and passes only on a verdict of not equivalent. The checker
 named the count's registers as the points that differ but ended undecided
 (exit 2 after 2,478 s), since a run in which the designs part must hold a
 saturated pixel-table write of a sweep and it found none. The NOR2 of the
-full-scale flag (eco_saturation_0206) ended undecided as well, so the proof
-has not yet been seen to end as not equivalent and the target fails. With
-the copy left unchanged (``SWAP_GATE=no``) the proof passes in 26 s and the
+full-scale flag (eco_saturation_0206) ended undecided as well. With the
+copy left unchanged (``SWAP_GATE=no``) the proof passes in 26 s and the
 target fails too.
+
+The added logic acts only in a sweep, and a run from reset needs over
+3,000 cycles (an event of 3,072 sample words, then the sweep) before the
+designs can part, which the checker's search for a run does not reach. The
+job therefore also takes other starts (``EQ_START``). With ``coupled`` only
+the fabric reset is held and the core's registers power up in any state
+that is alike in paired bits; with ``settled`` there is no reset at all.
+Both claim more than the flow's proof, and both pass on the unchanged
+netlist in about 30 s (runs eco-negative-3 and eco-negative-4). On each
+swapped gate the checker again named the changed register as the point that
+differs, and for eco_saturation_0206 proved the gate a cause, but found no
+run to a difference and ended undecided after 612 to 1,259 s. A job with
+the registers paired one to one, which would decide a difference in one
+frame, is itself undecided on the unchanged netlist (the 44 spare flops and
+the clock gates' inverter trees have no partner), so it cannot serve.
+
+The proof has therefore not been seen to end as not equivalent, the target
+fails, and it stays a listed miss: what limits it is that the checker
+answers "not equivalent" only with a run it can replay, and finds none to
+the sweep. The checker's diagnosis, which names the swapped gate and the
+register behind it each time, is the strongest evidence so far that the
+proof sees a change in the added logic.
 
 10 What is not verified
 =======================

@@ -39,3 +39,6 @@ drc-extra-3a,2026-12-23,797288d (spare-3 revision layout),DRC with the kit's ext
 drc-extra-2,2026-12-23,797288d (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3): 0 markers in every finished group; LU.c and LU.c1 unfinished after 299 minutes,,,,,,,,,runs/drc_extra.rst
 drc-extra-3,2026-12-23,5fa0ad0 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 saturation revision (patience 3): 0 markers in every finished group; LU.c and LU.c1 unfinished after 280 minutes,,,,,,,,,runs/drc_extra.rst
 ci-9,2026-12-23,98db029,make ci from a clean clone with an empty home: 10 passed in 10 min 10 s,,,,,,,,,runs/release_1_1.rst
+eco-negative-3,2026-12-23,a37a331,revision equivalence started with the core's registers alike in paired bits (EQ_START=coupled): unchanged netlist EQUIVALENT in 35 s; eco_saturation_0171 swapped undecided after 1195 s; eco_saturation_0206 swapped (job by hand) undecided after 1259 s and after 1006 s with a shorter relation search,,,,,,,,,tools/logs/eco_equivalence_negative.txt
+eco-negative-4,2026-12-23,a37a331,revision equivalence with no reset (EQ_START=settled): unchanged netlist EQUIVALENT; eco_saturation_0171 swapped undecided after 642 s; eco_saturation_0206 swapped (job by hand) undecided after 612 s,,,,,,,,,tools/logs/eco_equivalence_negative.txt
+eco-negative-5,2026-12-23,a37a331,revision equivalence with registers paired one to one (job by hand): unchanged netlist undecided in 20 s (305 registers without partner); not usable as a negative check,,,,,,,,,tools/logs/eco_equivalence_negative.txt

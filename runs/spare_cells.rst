@@ -149,9 +149,9 @@ had a mean register clock of 3.45 ns with the same settings, so the later
 trunk came with moving the channel A groups, whose group sample_w0 now
 stands 213 um from the clk pin. Why the tree builder then sizes the trunk
 down was not found. The port skew grew by 30 ps with it and stays within
-its limit, and every port budget is met. The cause was found after the extra DRC
-rules had been started on this layout, which take five hours, so the tree
-was not built again for this release.
+its limit, and every port budget is met. The later trunk was seen after
+the extra DRC rules had been started on this layout, which take five
+hours, so the tree was not built again for this release.
 
 3 Spare check
 =============

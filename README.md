@@ -63,9 +63,13 @@ Open items and known weaknesses:
   GDS of either revision (above).
 - `make eco-equivalence-negative` must see the revision's equivalence proof
   end as not equivalent on a netlist with one added gate swapped. On both
-  gates tried the checker named the changed gate but ended undecided
-  (2,478 s and 2,182 s), so the target fails and is not part of `make
-  signoff` (doc/verification.rst, section 9.6).
+  gates tried it ended undecided: from reset (2,478 s and 2,182 s), with
+  the core's registers starting alike in any state (1,195 and 1,259 s) and
+  with no reset (642 and 612 s). The checker names the swapped gate's
+  register each time but finds no run to a difference, since the added
+  logic acts only in a sweep over 3,000 cycles after reset; the unchanged
+  netlist passes each of these starts in about 30 s. The target fails and
+  is not part of `make signoff` (doc/verification.rst, section 9.6).
 - The clock tree of the 1.1 base came out about 1 ns later at the slow
   corner than in 1.0 (mean register arrival 4.37 against 3.39 ns), after
   the channel A spare groups moved beside the unread read pins. Port skew
