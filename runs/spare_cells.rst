@@ -138,19 +138,48 @@ clock tree. The run does not split the added power between the spare
 flops, their tie cells and the changed tree. Both rails stay under 2% by
 a factor of over 60.
 
-The clock tree came out about 1 ns later at the slow corner. Its trunk from
-the clk pin is a chain of single-fanout inverters in both layouts, but in
-spare-2 and spare-3 the tree builder sized its first twelve stages with
-sg13g2_inv_1 and sg13g2_inv_2 at 0.10 to 0.15 ns each, where 1.0 used
-sg13g2_inv_8 at 0.05 ns (report_checks with the expanded clock path to
-u_window_sum.window[2][12], on 1.0's tree stage rebuilt from commit 9215a6a
-and on spare-3). spare-1, whose groups stood further from the west edge,
-had a mean register clock of 3.45 ns with the same settings, so the later
-trunk came with moving the channel A groups, whose group sample_w0 now
-stands 213 um from the clk pin. Why the tree builder then sizes the trunk
-down was not found. The port skew grew by 30 ps with it and stays within
-its limit, and every port budget is met. The later trunk was seen after
-the extra DRC rules had been started on this layout, which take five
+The clock tree came out about 1 ns later at the slow corner. flow/clock_path.py
+prints the path from the clk port to a register as a DEF draws it. To
+u_window_sum.window[2][12] it gives 46 cells on 1.0's tree stage (the build
+of commit 9215a6a) and 51 on spare-3's:
+
+.. code-block:: text
+
+   python3 flow/clock_path.py build/ipe/7_cts.def 'u_window_sum.window\[2\]\[12\]$_DFF_PN0_'
+
+.. list-table:: The trunk of the clk tree, from the tree stage's DEF
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - spare-3
+   * - First fork
+     - after 11 inverters, at the twelfth, (1,624.3, 1,084.9) um
+     - after 12 inverters, at the thirteenth stage, (1,391.5, 642.6) um
+   * - Way of the trunk
+     - straight east along y = 1,085 um
+     - east to x = 805 um, south to y = 643 um, east again
+   * - Trunk inverters
+     - all sg13g2_inv_8
+     - 9 of 12 sg13g2_inv_1 or sg13g2_inv_2
+   * - From the fork to the window-sum gate
+     - east and south, 19 cells with the gate; 15 below it
+     - back west to x = 876 um, north, then east, 25 cells with the
+       gate; 13 below it
+
+The top of the tree moved: its first fork lies 442 um further south and
+233 um further west, and the trunk bends through the channel west of the
+middle column on its way there, with smaller inverters at 0.10 to 0.15 ns
+each against 0.05 ns (report_checks with the expanded clock path to the
+same register on both tree stages). spare-1, whose channel A groups stood
+in the middle of the read pins, had a mean register clock of 3.45 ns with
+the same settings, so the later tree came with moving those groups beside
+the unread read pins; group sample_w0 now stands 213 um from the clk pin
+(x = 202 to 241 um, y = 1,149 to 1,168 um), but on neither trunk's way.
+Why the tree builder then roots the tree further south and sizes the
+trunk down was not found. The port skew grew by 30 ps with it and stays
+within its limit, and every port budget is met. The later tree was seen
+after the extra DRC rules had been started on this layout, which take five
 hours, so the tree was not built again for this release.
 
 3 Spare check
