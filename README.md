@@ -36,10 +36,12 @@ revision's equivalence proof, its runs on the base RTL (which must fail),
 the pixel-table tests, the crossing proof, whose delivery task took 129 s,
 and the proof's mutant, which must fail. runs/signoff.csv holds the figures
 that the run recorded, and runs/release_1_1.rst the run's verdict lines.
-The later commits change documents, run records and log excerpts only, and
-signoff/pending, which no longer lists the delivery task and lists the two
-open items below that have figures (the latch-up rules and the negative
-equivalence check). `make ci` passed from clean clones with an empty home
+The later commits change documents, run records, log excerpts and
+signoff/pending, which no longer lists the delivery task and lists the
+open item below that has figures (the negative equivalence check), and add
+one option to the equivalence job (`EQ_START`, tools/README.rst), whose
+default writes the job file of full-7 unchanged (compared line by line
+with full-7's job, which differs only in its thread count). `make ci` passed from clean clones with an empty home
 on commits 53c0b7d (run ci-7, 9 min 42 s), 1712d4e (run ci-8, 10 min
 6 s) and 98db029 (run ci-9, 10 min 10 s).
 
@@ -73,8 +75,10 @@ Open items and known weaknesses:
 - The clock tree of the 1.1 base came out about 1 ns later at the slow
   corner than in 1.0 (mean register arrival 4.37 against 3.39 ns), after
   the channel A spare groups moved beside the unread read pins. Port skew
-  rose from 0.394 to 0.424 ns and stays within 0.5 ns; the cause inside the
-  tree builder was not found (runs/spare_cells.rst, section 2).
+  rose from 0.394 to 0.424 ns and stays within 0.5 ns. The tree's first
+  fork lies about 500 um further south-west than in 1.0 and its trunk bends
+  there with small inverters; why the tree builder chose that was not
+  found (runs/spare_cells.rst, section 2).
 - No metal-only change has been made with the spares yet, so the procedure
   of doc/floorplan.rst, section 8.3 is written but not exercised.
 - The gate-window bench counts for the mutation check as an extra bench,
