@@ -42,3 +42,4 @@ ci-9,2026-12-23,98db029,make ci from a clean clone with an empty home: 10 passed
 eco-negative-3,2026-12-23,a37a331,revision equivalence started with the core's registers alike in paired bits (EQ_START=coupled): unchanged netlist EQUIVALENT in 35 s; eco_saturation_0171 swapped undecided after 1195 s; eco_saturation_0206 swapped (job by hand) undecided after 1259 s and after 1006 s with a shorter relation search,,,,,,,,,tools/logs/eco_equivalence_negative.txt
 eco-negative-4,2026-12-23,a37a331,revision equivalence with no reset (EQ_START=settled): unchanged netlist EQUIVALENT; eco_saturation_0171 swapped undecided after 642 s; eco_saturation_0206 swapped (job by hand) undecided after 612 s,,,,,,,,,tools/logs/eco_equivalence_negative.txt
 eco-negative-5,2026-12-23,a37a331,revision equivalence with registers paired one to one (job by hand): unchanged netlist undecided in 20 s (305 registers without partner); not usable as a negative check,,,,,,,,,tools/logs/eco_equivalence_negative.txt
+cts-nospare-1,2026-12-23,6c78a8c (tree stage on the spare-3 placement),tree stage with the 44 spare flops' clock pins taken off the clock net: mean register clock 4.285 ns against 4.348 ns with them; first fork and trunk as before,,,,,,,,,runs/spare_cells.rst

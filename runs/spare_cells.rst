@@ -176,8 +176,13 @@ in the middle of the read pins, had a mean register clock of 3.45 ns with
 the same settings, so the later tree came with moving those groups beside
 the unread read pins; group sample_w0 now stands 213 um from the clk pin
 (x = 202 to 241 um, y = 1,149 to 1,168 um), but on neither trunk's way.
-Why the tree builder then roots the tree further south and sizes the
-trunk down was not found. The port skew grew by 30 ps with it and stays
+The spare flops as sinks are not the cause: the tree stage run again on
+spare-3's placement with the 44 spare flops' clock pins taken off the
+clock net (run cts-nospare-1, four threads) gave a mean register clock of
+4.29 ns against 4.35 ns with them, and the same southward trunk. The
+change therefore lies in where the design's own registers and gates were
+placed around the moved groups. Why the tree builder then roots the tree
+further south and sizes the trunk down was not found. The port skew grew by 30 ps with it and stays
 within its limit, and every port budget is met. The later tree was seen
 after the extra DRC rules had been started on this layout, which take five
 hours, so the tree was not built again for this release.
