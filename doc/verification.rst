@@ -867,6 +867,44 @@ draw with the same seed (section 7.3).
      - 15 of 20
      - fail, 80% against 85%, as in the base draw
 
+signoff/ipe_eco_gates.toml is the revision's configuration with the clock
+gate bench of section 2.5 added as an extra bench, on the patched copy of
+the bench, with the revision's eleven runs and the shift run. It is run
+apart (``signoff run signoff/ipe_eco_gates.toml --only
+lock,design,bench,mutants,coverage -j 4 [--seed N]``); the revision's whole
+sign-off keeps signoff/ipe_eco.toml. With the clock gate bench every draw
+of the revision passes, and each survivor is a survivor of the base draw
+with the same seed and number, argued in section 7.3.
+
+.. list-table:: Mutant draws of the revision with the clock gate bench
+   :header-rows: 1
+   :widths: 12 22 14 14 22 16
+
+   * - Draw
+     - Run
+     - All modules
+     - Control logic
+     - Testbench alone
+     - Result
+   * - default
+     - mutants-eco-gates-1
+     - 29 of 30
+     - 17 of 20
+     - 93.3%, 80%
+     - pass
+   * - ``--seed 3``
+     - mutants-eco-gates-s3
+     - 27 of 30
+     - 20 of 20
+     - 86.7%, 95%
+     - pass
+   * - ``--seed 1``
+     - mutants-eco-gates-s1
+     - 26 of 30
+     - 15 of 20
+     - 80%, 75%
+     - pass; by the testbench alone the first bar is missed
+
 Mutant 13 of the ``--seed 3`` draw held bit 44 of the bank 1 word 2
 wrapper at 1 in its full-scale compare, so that sample 14 at 0x7EF would
 read as full scale in one bank. No image had such a value, and the

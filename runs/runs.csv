@@ -43,3 +43,6 @@ eco-negative-3,2026-12-23,a37a331,revision equivalence started with the core's r
 eco-negative-4,2026-12-23,a37a331,revision equivalence with no reset (EQ_START=settled): unchanged netlist EQUIVALENT; eco_saturation_0171 swapped undecided after 642 s; eco_saturation_0206 swapped (job by hand) undecided after 612 s,,,,,,,,,tools/logs/eco_equivalence_negative.txt
 eco-negative-5,2026-12-23,a37a331,revision equivalence with registers paired one to one (job by hand): unchanged netlist undecided in 20 s (305 registers without partner); not usable as a negative check,,,,,,,,,tools/logs/eco_equivalence_negative.txt
 cts-nospare-1,2026-12-23,6c78a8c (tree stage on the spare-3 placement),tree stage with the 44 spare flops' clock pins taken off the clock net: mean register clock 4.285 ns against 4.348 ns with them; first fork and trunk as before,,,,,,,,,runs/spare_cells.rst
+mutants-eco-gates-1,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench (--only lock design bench mutants coverage): 29 of 30 and 17 of 20; testbench alone 93.3% and 80%,,,,,,,,,doc/verification.rst
+mutants-eco-gates-s3,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench --seed 3: 27 of 30 and 20 of 20; testbench alone 86.7% and 95%,,,,,,,,,doc/verification.rst
+mutants-eco-gates-s1,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench --seed 1: 26 of 30 and 15 of 20; testbench alone 80% and 75%,,,,,,,,,doc/verification.rst

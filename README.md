@@ -85,8 +85,11 @@ Open items and known weaknesses:
   which the sign-off command does not count at a release; by the design's
   own bench alone, the draws of seeds 1 and 3 stay below the 85% bar
   (doc/verification.rst, section 7).
-- The saturation revision's sign-off runs its mutants without the
-  gate-window bench.
+- The saturation revision's whole sign-off runs its mutants without the
+  gate-window bench. signoff/ipe_eco_gates.toml adds it and is run apart:
+  the default draw and seeds 1 and 3 then pass (29 of 30 and 17 of 20;
+  26 and 15; 27 and 20), with the base draws' survivors
+  (doc/verification.rst, section 9.5).
 
 The RTL has not changed since commit 40ec72a, and the saturation revision
 changes it only through eco/rtl.patch. The outline is a core of
