@@ -46,3 +46,5 @@ cts-nospare-1,2026-12-23,6c78a8c (tree stage on the spare-3 placement),tree stag
 mutants-eco-gates-1,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench (--only lock design bench mutants coverage): 29 of 30 and 17 of 20; testbench alone 93.3% and 80%,,,,,,,,,doc/verification.rst
 mutants-eco-gates-s3,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench --seed 3: 27 of 30 and 20 of 20; testbench alone 86.7% and 95%,,,,,,,,,doc/verification.rst
 mutants-eco-gates-s1,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench --seed 1: 26 of 30 and 15 of 20; testbench alone 80% and 75%,,,,,,,,,doc/verification.rst
+ci-10,2026-12-23,0192f5e,make ci from a clean clone with an empty home: 10 passed in 12 min 22 s,,,,,,,,,runs/release_1_1.rst
+ci-11,2026-12-23,2e1800b,make ci from a clean clone with an empty home: 10 passed in 9 min 33 s,,,,,,,,,runs/release_1_1.rst
