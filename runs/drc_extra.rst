@@ -44,6 +44,15 @@ The GDS of full-7 differ from them only in their date records.
      - 00:07
      - every group but the latch-up rules passed with no marker; the latch-up group had not finished when the run was stopped for the release
 
+   * - drc-extra-4
+     - base revision (as full-7), second run
+     - 05:28 (next day)
+     - every group but the latch-up rules passed with no marker; the latch-up group had not finished when the run was stopped to land the release record
+   * - drc-extra-5
+     - saturation revision (as full-7), second run
+     - 05:28 (next day)
+     - every group but the latch-up rules passed with no marker; the latch-up group had not finished when the run was stopped to land the release record
+
 2 Groups
 ========
 
@@ -94,3 +103,51 @@ the release, so those two rules are not checked on the 1.1 GDS, and
 neither run gave a verdict. The front-end group took 221 and 239 minutes
 against 155 on the 1.0 base, since the first three hours shared the machine
 with the whole runs; the latch-up group was slowed in the same way.
+
+3 Second runs (drc-extra-4, drc-extra-5)
+=========================================
+
+Both were started together at the beginning of the next working day, on
+GDS streamed from the same DEF as full-7's as before, with the same
+commands and their own output folders. Beside them ran only the project's
+equivalence and mutant runs of up to 12 threads on 15 cores, and one CI
+run; each group kept its core at 99 to 100% throughout.
+
+.. list-table:: Groups, markers and times of the second runs
+   :header-rows: 1
+
+   * - Group
+     - Base (drc-extra-4)
+     - Saturation revision (drc-extra-5)
+   * - main rules, back end
+     - 0 markers, 10 minutes
+     - 0 markers, 11 minutes
+   * - main rules, front end
+     - 0 markers, 11 minutes
+     - 0 markers, 11 minutes
+   * - wells
+     - 0 markers, 15 minutes
+     - 0 markers, 15 minutes
+   * - extra 1, 2, 3
+     - 0 markers, 24 to 33 minutes
+     - 0 markers, 23 to 32 minutes
+   * - extra 5
+     - 0 markers, 14 minutes
+     - 0 markers, 14 minutes
+   * - extra 0 (front-end rules, 194 rules reported)
+     - 0 markers, 240 minutes
+     - 0 markers, 235 minutes
+   * - extra 4 (LU.c, LU.c1)
+     - not finished after 318 minutes
+     - not finished after 318 minutes
+
+Every group but the latch-up group finished with no marker on both GDS.
+The latch-up group (LU.c and LU.c1) ran alone on its core from the
+start, with no other job near the machine's core count, and had still
+not finished after 318 and 318 minutes, when the runs were stopped so that the
+record could land within the session. On the 1.1 GDS the front-end
+group took 240 and 235 minutes against 155 on the 1.0 base; the
+latch-up group, 276 minutes on 1.0, seems slowed in the same
+proportion, which would put it near seven hours, more than a session
+leaves before its results must land. LU.c and LU.c1 therefore stay
+unchecked on the 1.1 GDS of both revisions.
