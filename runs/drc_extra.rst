@@ -138,13 +138,13 @@ run; each group kept its core at 99 to 100% throughout.
      - 0 markers, 240 minutes
      - 0 markers, 235 minutes
    * - extra 4 (LU.c, LU.c1)
-     - not finished after 318 minutes
-     - not finished after 318 minutes
+     - not finished after 356 minutes
+     - not finished after 356 minutes
 
 Every group but the latch-up group finished with no marker on both GDS.
 The latch-up group (LU.c and LU.c1) ran alone on its core from the
 start, with no other job near the machine's core count, and had still
-not finished after 318 and 318 minutes, when the runs were stopped so that the
+not finished after 318 and 356 minutes, when the runs were stopped so that the
 record could land within the session. On the 1.1 GDS the front-end
 group took 240 and 235 minutes against 155 on the 1.0 base; the
 latch-up group, 276 minutes on 1.0, seems slowed in the same

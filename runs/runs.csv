@@ -48,5 +48,5 @@ mutants-eco-gates-s3,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturati
 mutants-eco-gates-s1,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench --seed 1: 26 of 30 and 15 of 20; testbench alone 80% and 75%,,,,,,,,,doc/verification.rst
 ci-10,2026-12-23,0192f5e,make ci from a clean clone with an empty home: 10 passed in 12 min 22 s,,,,,,,,,runs/release_1_1.rst
 ci-11,2026-12-23,2e1800b,make ci from a clean clone with an empty home: 10 passed in 9 min 33 s,,,,,,,,,runs/release_1_1.rst
-drc-extra-4,2026-12-23,fba3860 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3) second run: 0 markers in every finished group; extra 0 in 240 minutes; LU.c and LU.c1 unfinished after 318 minutes,,,,,,,,,runs/drc_extra.rst
-drc-extra-5,2026-12-23,fba3860 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 saturation revision (patience 3) second run: 0 markers in every finished group; extra 0 in 235 minutes; LU.c and LU.c1 unfinished after 318 minutes,,,,,,,,,runs/drc_extra.rst
+drc-extra-4,2026-12-23,fba3860 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3) second run: 0 markers in every finished group; extra 0 in 240 minutes; LU.c and LU.c1 unfinished after 356 minutes,,,,,,,,,runs/drc_extra.rst
+drc-extra-5,2026-12-23,fba3860 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 saturation revision (patience 3) second run: 0 markers in every finished group; extra 0 in 235 minutes; LU.c and LU.c1 unfinished after 356 minutes,,,,,,,,,runs/drc_extra.rst

@@ -61,14 +61,14 @@ latch-up rules LU.c and LU.c1 had not finished on either GDS after 299 and
 drc-extra-4 and drc-extra-5, with a core each and no load beyond the core
 count, again found no marker in any finished group (the front-end group in
 240 and 235 minutes against 155 on 1.0), and the latch-up group had still
-not finished after 318 minutes when they were stopped so that their record
+not finished after 356 minutes when they were stopped so that their record
 could land. No run gave a verdict, and those two rules are not checked on
 the 1.1 GDS. On the 1.0 base GDS they passed in 276 minutes.
 
 Open items and known weaknesses:
 
 - The kit's latch-up rules LU.c and LU.c1 have not been checked on the 1.1
-  GDS of either revision (above): unfinished after 318 minutes on one core
+  GDS of either revision (above): unfinished after 356 minutes on one core
   each, longer than a working session leaves for the run.
 - `make eco-equivalence-negative` must see the revision's equivalence proof
   end as not equivalent on a netlist with one added gate swapped. On both
@@ -119,7 +119,7 @@ and 5% OCV.
 | SRAM clock lead | about 1.0 ns slow, at least 0.35 ns fast | 0.89 to 1.21 ns slow, 0.38 to 0.51 ns fast (`make clock-report`) | 0.89 to 1.21 ns slow, 0.38 to 0.51 ns fast | met |
 | Static IR drop | 2% a rail | VDD 0.032%, VSS 0.025% at 53.2 mW | VDD 0.032%, VSS 0.025% at 53.3 mW | met |
 | DRC, main rules | no marker, no waiver | 0 markers (590 rules) | 0 markers (590 rules) | met |
-| DRC, extra rules | no marker | not in the whole runs; runs drc-extra-2 and -4: 0 markers in every group that finished; LU.c and LU.c1 not finished after 299 and 318 minutes | not in the whole runs; runs drc-extra-3 and -5: 0 markers in every group that finished; LU.c and LU.c1 not finished after 280 and 318 minutes | open (latch-up rules) |
+| DRC, extra rules | no marker | not in the whole runs; runs drc-extra-2 and -4: 0 markers in every group that finished; LU.c and LU.c1 not finished after 299 and 356 minutes | not in the whole runs; runs drc-extra-3 and -5: 0 markers in every group that finished; LU.c and LU.c1 not finished after 280 and 356 minutes | open (latch-up rules) |
 | LVS | clean | 0 opens, 0 shorts, 574,195 instances | 0 opens, 0 shorts, 573,567 instances | met |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
 | Cells | about 31,000 | 31,645 at the sign-off's synthesis, 6,897 flops | 234 added, 0 moved (at most 250 and 400) | met |
