@@ -39,13 +39,13 @@ drc-extra-3a,2026-12-23,797288d (spare-3 revision layout),DRC with the kit's ext
 drc-extra-2,2026-12-23,797288d (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3): 0 markers in every finished group; LU.c and LU.c1 unfinished after 299 minutes,,,,,,,,,runs/drc_extra.rst
 drc-extra-3,2026-12-23,5fa0ad0 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 saturation revision (patience 3): 0 markers in every finished group; LU.c and LU.c1 unfinished after 280 minutes,,,,,,,,,runs/drc_extra.rst
 ci-9,2026-12-23,98db029,make ci from a clean clone with an empty home: 10 passed in 10 min 10 s,,,,,,,,,runs/release_1_1.rst
-eco-negative-3,2026-12-23,a37a331,revision equivalence started with the core's registers alike in paired bits (EQ_START=coupled): unchanged netlist EQUIVALENT in 35 s; eco_saturation_0171 swapped undecided after 1195 s; eco_saturation_0206 swapped (job by hand) undecided after 1259 s and after 1006 s with a shorter relation search,,,,,,,,,tools/logs/eco_equivalence_negative.txt
-eco-negative-4,2026-12-23,a37a331,revision equivalence with no reset (EQ_START=settled): unchanged netlist EQUIVALENT; eco_saturation_0171 swapped undecided after 642 s; eco_saturation_0206 swapped (job by hand) undecided after 612 s,,,,,,,,,tools/logs/eco_equivalence_negative.txt
-eco-negative-5,2026-12-23,a37a331,revision equivalence with registers paired one to one (job by hand): unchanged netlist undecided in 20 s (305 registers without partner); not usable as a negative check,,,,,,,,,tools/logs/eco_equivalence_negative.txt
+eco-negative-3,2026-12-23,a37a331,revision equivalence started with the core's registers alike in paired bits (EQ_START=coupled): unchanged netlist EQUIVALENT in 35 s; eco_saturation_0171 swapped undecided after 1195 s; eco_saturation_0206 swapped (job by hand) undecided after 1259 s and after 1006 s with a shorter relation search,,,,,,,,,runs/after_release_1_1.rst
+eco-negative-4,2026-12-23,a37a331,revision equivalence with no reset (EQ_START=settled): unchanged netlist EQUIVALENT; eco_saturation_0171 swapped undecided after 642 s; eco_saturation_0206 swapped (job by hand) undecided after 612 s,,,,,,,,,runs/after_release_1_1.rst
+eco-negative-5,2026-12-23,a37a331,revision equivalence with registers paired one to one (job by hand): unchanged netlist undecided in 20 s (305 registers without partner); not usable as a negative check,,,,,,,,,runs/after_release_1_1.rst
 cts-nospare-1,2026-12-23,6c78a8c (tree stage on the spare-3 placement),tree stage with the 44 spare flops' clock pins taken off the clock net: mean register clock 4.285 ns against 4.348 ns with them; first fork and trunk as before,,,,,,,,,runs/spare_cells.rst
-mutants-eco-gates-1,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench (--only lock design bench mutants coverage): 29 of 30 and 17 of 20; testbench alone 93.3% and 80%,,,,,,,,,doc/verification.rst
-mutants-eco-gates-s3,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench --seed 3: 27 of 30 and 20 of 20; testbench alone 86.7% and 95%,,,,,,,,,doc/verification.rst
-mutants-eco-gates-s1,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench --seed 1: 26 of 30 and 15 of 20; testbench alone 80% and 75%,,,,,,,,,doc/verification.rst
+mutants-eco-gates-1,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench (--only lock design bench mutants coverage): 29 of 30 and 17 of 20; testbench alone 93.3% and 80%,,,,,,,,,runs/after_release_1_1.rst
+mutants-eco-gates-s3,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench --seed 3: 27 of 30 and 20 of 20; testbench alone 86.7% and 95%,,,,,,,,,runs/after_release_1_1.rst
+mutants-eco-gates-s1,2026-12-23,fba3860 with signoff/ipe_eco_gates.toml,saturation revision with the clock gate bench --seed 1: 26 of 30 and 15 of 20; testbench alone 80% and 75%,,,,,,,,,runs/after_release_1_1.rst
 ci-10,2026-12-23,0192f5e,make ci from a clean clone with an empty home: 10 passed in 12 min 22 s,,,,,,,,,runs/release_1_1.rst
 ci-11,2026-12-23,2e1800b,make ci from a clean clone with an empty home: 10 passed in 9 min 33 s,,,,,,,,,runs/release_1_1.rst
 drc-extra-4,2026-12-23,fba3860 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3) second run: 0 markers in every finished group; extra 0 in 240 minutes; LU.c and LU.c1 unfinished after 356 minutes,,,,,,,,,runs/drc_extra.rst

@@ -72,20 +72,24 @@ Open items and known weaknesses:
   each, longer than a working session leaves for the run.
 - `make eco-equivalence-negative` must see the revision's equivalence proof
   end as not equivalent on a netlist with one added gate swapped. On both
-  gates tried it ended undecided: from reset (2,478 s and 2,182 s), with
-  the core's registers starting alike in any state (1,195 and 1,259 s) and
-  with no reset (642 and 612 s). The checker names the swapped gate's
+  gates tried it ended undecided: from reset (2,478 s and 2,182 s, runs
+  eco-negative-1 and -2, commit cefa2ac), with the core's registers
+  starting alike in any state (1,195 and 1,259 s, eco-negative-3) and with
+  no reset (642 and 612 s, eco-negative-4), both on commit a37a331. The checker names the swapped gate's
   register each time but finds no run to a difference, since the added
   logic acts only in a sweep over 3,000 cycles after reset; the unchanged
   netlist passes each of these starts in about 30 s. The target fails and
   is not part of `make signoff` (doc/verification.rst, section 9.6).
 - The clock tree of the 1.1 base came out about 1 ns later at the slow
-  corner than in 1.0 (mean register arrival 4.37 against 3.39 ns), after
-  the channel A spare groups moved beside the unread read pins. Port skew
-  rose from 0.394 to 0.424 ns and stays within 0.5 ns. The tree's first
+  corner than in 1.0 (mean register arrival 4.37 ns in full-7, commit
+  9651aff, against 3.39 ns in full-5), after the channel A spare groups
+  moved beside the unread read pins. Port skew rose from 0.394 to 0.424 ns
+  and stays within 0.5 ns. The tree's first
   fork lies about 500 um further south-west than in 1.0 and its trunk bends
   there with small inverters; why the tree builder chose that was not
-  found (runs/spare_cells.rst, section 2).
+  found; without the spare flops on the clock the tree stage gives
+  4.29 ns (run cts-nospare-1, commit 6c78a8c), so they are not the cause
+  (runs/spare_cells.rst, section 2).
 - No metal-only change has been made with the spares yet, so the procedure
   of doc/floorplan.rst, section 8.3 is written but not exercised.
 - The gate-window bench counts for the mutation check as an extra bench,
@@ -95,8 +99,9 @@ Open items and known weaknesses:
 - The saturation revision's whole sign-off runs its mutants without the
   gate-window bench. signoff/ipe_eco_gates.toml adds it and is run apart:
   the default draw and seeds 1 and 3 then pass (29 of 30 and 17 of 20;
-  26 and 15; 27 and 20), with the base draws' survivors
-  (doc/verification.rst, section 9.5).
+  26 and 15; 27 and 20; runs mutants-eco-gates-1, -s1 and -s3 on commit
+  2e1800b's configuration), with the base draws' survivors
+  (doc/verification.rst, section 9.5; runs/after_release_1_1.rst).
 
 The RTL has not changed since commit 40ec72a, and the saturation revision
 changes it only through eco/rtl.patch. The outline is a core of
