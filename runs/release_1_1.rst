@@ -117,4 +117,5 @@ CI (``bash .ci/run``, which runs ``make ci``) passed from clean clones with
 an empty home: run ci-7 on commit 53c0b7d, 10 steps in 9 min 42 s, and run
 ci-8 on commit 1712d4e, 10 steps in 10 min 6 s, run ci-9 on commit
 98db029, 10 steps in 10 min 10 s, run ci-10 on commit 0192f5e, 10 steps in
-12 min 22 s, and run ci-11 on commit 2e1800b, 10 steps in 9 min 33 s.
+12 min 22 s, run ci-11 on commit 2e1800b, 10 steps in 9 min 33 s, and run ci-12 on
+commit b3b7a9f, 10 steps in 10 min 31 s.

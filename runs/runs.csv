@@ -50,3 +50,4 @@ ci-10,2026-12-23,0192f5e,make ci from a clean clone with an empty home: 10 passe
 ci-11,2026-12-23,2e1800b,make ci from a clean clone with an empty home: 10 passed in 9 min 33 s,,,,,,,,,runs/release_1_1.rst
 drc-extra-4,2026-12-23,fba3860 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3) second run: 0 markers in every finished group; extra 0 in 240 minutes; LU.c and LU.c1 unfinished after 356 minutes,,,,,,,,,runs/drc_extra.rst
 drc-extra-5,2026-12-23,fba3860 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 saturation revision (patience 3) second run: 0 markers in every finished group; extra 0 in 235 minutes; LU.c and LU.c1 unfinished after 356 minutes,,,,,,,,,runs/drc_extra.rst
+ci-12,2026-12-23,b3b7a9f,make ci from a clean clone with an empty home: 10 passed in 10 min 31 s,,,,,,,,,runs/release_1_1.rst

@@ -45,7 +45,8 @@ default writes the job file of full-7 unchanged (compared line by line
 with full-7's job, which differs only in its thread count). `make ci` passed from clean clones with an empty home
 on commits 53c0b7d (run ci-7, 9 min 42 s), 1712d4e (run ci-8, 10 min
 6 s), 98db029 (run ci-9, 10 min 10 s), 0192f5e (run ci-10, 12 min
-22 s) and 2e1800b (run ci-11, 9 min 33 s).
+22 s), 2e1800b (run ci-11, 9 min 33 s) and b3b7a9f (run ci-12, 10 min
+31 s).
 
 The signed-off DRC runs the kit's main rules, and leaves the kit's extra
 rules out as the command provides for IHP blocks of over 10,000 cells,
