@@ -7,6 +7,7 @@
 # ------------------------------------------------------------------------------
 SYNTH        = gatesyn tools/synth.tcl
 UNIT_COUNTS  = gatesyn tools/unit_counts.tcl
+SPARE_SYNTH  = gatesyn tools/spare_synth.tcl
 REFERENCE    = gatesyn ref
 
 # Timing summary line of the synthesis log
