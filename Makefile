@@ -25,6 +25,7 @@ export VIEW_DIR := $(BUILD)/views
 include tools/tools.mk
 include tools/checks.mk
 include flow/handoff.mk
+include flow/metal.mk
 include flow/eco.mk
 include tests/eco_bench.mk
 

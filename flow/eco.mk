@@ -7,10 +7,11 @@ eco_default_goal := $(.DEFAULT_GOAL)
 
 ECO_BUILD    ?= build/eco
 ECO_SOURCES  := $(ECO_BUILD)/src
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES  := $(sort $(wildcard eco/small/*.patch)) $(sort $(wildcard eco/*.patch))
 
-# The base's routed database, which the Makefile names FINAL further down
-ECO_BASE     := $(BUILD)/13_final
+# The revision starts from release 1.2 of the base, the small-image change
+# in metal on the base's routed database.
+ECO_BASE     := $(METAL_FINAL)
 
 .PHONY: eco eco-sources eco-synth eco-delta eco-layout eco-gds eco-equivalence eco-equivalence-negative eco-scan-flush
 
@@ -20,8 +21,10 @@ eco: eco-gds eco-equivalence eco-scan-flush
 # Patched sources
 # ------------------------------------------------------------------------------
 # The revision's RTL, bench and design description are a copy of the base
-# with every patch of eco/ applied in name order. The checkout is never
-# patched, so make still rebuilds the base revision from it.
+# with the small-image patches of eco/small applied first, as release 1.2
+# carries them, and then the saturation patches of eco/, each in name
+# order. The checkout is never patched, so make still rebuilds the base
+# revision from it.
 eco-sources: $(ECO_SOURCES)/design.json
 
 $(ECO_BUILD)/sources.sum: $(RTL_SOURCES) design.json $(wildcard tb/*) $(ECO_PATCHES) flow/eco_sources.py FORCE
@@ -121,11 +124,11 @@ $(ECO_BUILD)/4_fill.sum: $(ECO_BUILD)/3_repair.odb flow/eco_fill.tcl $(ECO_COMMO
 $(ECO_BUILD)/4_fill.odb: $(ECO_BUILD)/4_fill.sum
 	$(ECO_ENV) FILLERS=$(ECO_BUILD)/1_delta.fillers $(call layout_stage,flow/eco_fill.tcl,$(ECO_BUILD)/3_repair.odb)
 
-# Final views, with the base's own script
-$(ECO_FINAL).sum: $(ECO_BUILD)/4_fill.odb flow/finish.tcl flow/trees.tcl flow/check_spares.tcl $(ECO_COMMON) FORCE
+# Final views, with the script of a change on the base layers
+$(ECO_FINAL).sum: $(ECO_BUILD)/4_fill.odb flow/change_finish.tcl flow/trees.tcl flow/check_spares.tcl $(METAL_BUILD)/1_spares.spares $(ECO_COMMON) FORCE
 	$(input_sum)
 $(ECO_FINAL).odb: $(ECO_FINAL).sum
-	$(ECO_ENV) $(call layout_stage,flow/finish.tcl,$(ECO_BUILD)/4_fill.odb)
+	$(ECO_ENV) SPARES_USED=$(METAL_BUILD)/1_spares.spares $(call layout_stage,flow/change_finish.tcl,$(ECO_BUILD)/4_fill.odb)
 
 $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).pg.v $(ECO_FINAL).spef: $(ECO_FINAL).odb ;
 
