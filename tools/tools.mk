@@ -40,6 +40,7 @@ EQ_NETLIST   ?= $(BUILD)/synth.v
 EQ_DIR       ?= $(BUILD)/eqcheck
 EQ_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS)
 EQ_WALL_S    ?= 3600
+EQ_HINTS     ?= $(BUILD)/stages
 
 # Where the designs start. reset: both resets held for two cycles, and each
 # power-up of the candidate must act as one of the golden (the proofs of
@@ -83,27 +84,32 @@ define equivalence_job
 	  echo "clock: [clk, hclk]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "hints: ['$$(realpath $(BUILD)/stages)']"; \
+	  echo "hints: ['$$(realpath $(EQ_HINTS))']"; \
 	  echo "budget_wall_s: $(EQ_WALL_S)"; \
 	  echo "threads: $(NUM_THREADS)"; \
 	  echo "report_json: report.json"; \
+	  echo "trace_vcd: trace.vcd"; \
 	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
 endef
 
 define equivalence
 $(equivalence_job)
-	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; \
-	    status=$$?; grep -h "Verdict" run.log; exit $$status
+	cd $$(realpath $(EQ_DIR)) && start=$$(date +%s) && $(EQUIVALENCE) job.yaml > run.log 2>&1; \
+	    status=$$?; grep -h "Verdict" run.log; \
+	    echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
 # Proof expected to fail
 # The job on a netlist with a gate changed passes only on the verdict
-# NOT-EQUIVALENT with exit 1. An equal verdict, no answer (exit 2), a
-# refused input or a crash fails it.
+# NOT-EQUIVALENT with exit 1, both read. An equal verdict, no answer
+# (exit 2), a refused input or a crash fails it. The report's reason names
+# the port and the frame of the trace at which the designs part.
 define equivalence_negative
 $(equivalence_job)
-	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; \
+	cd $$(realpath $(EQ_DIR)) && start=$$(date +%s) && $(EQUIVALENCE) job.yaml > run.log 2>&1; \
 	    status=$$?; grep -h "Verdict" run.log; \
+	    echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	    grep -o '"why":"[^"]\+"' report.json 2>/dev/null; \
 	    if [ $$status -eq 1 ] && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" run.log; then \
 	        echo "negative proof: the changed netlist is told apart"; \
 	    else \
