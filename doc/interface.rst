@@ -196,6 +196,15 @@ of the event's image, which are those with any of their 16 samples at
 The rule and its effect on the other fields are given in the partition
 specification, section 12.
 
+Word 0 bit 42 depends on the release. In release 1.1 it is zero. From
+release 1.2 it is the small-image flag, which is 1 when npix, the
+accepted-pixel count in word 0 bits 26:16 of the same record, is 0, 1 or 2,
+and 0 when it is 3 or more, whatever the image class and in both revisions.
+Word 0 bits 47:43 stay zero. Nothing at the ports tells the releases
+apart, so a receiver that drops small images by bit 42 keeps every record
+of a release 1.1 part. The flag is described in the partition
+specification, section 13.
+
 5 Resets
 ========
 

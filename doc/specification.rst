@@ -70,6 +70,11 @@ its reason.
      - The seed flags are collected into the cleaning unit's acceptance map
        during the neighbour sweep, so the three passes need no extra pass
        over the pixel table (section 5).
+   * - Small-image flag
+     - From release 1.2, record word 0 bit 42, reserved until then, flags
+       an image of fewer than three accepted pixels (section 13). The
+       array trigger can then drop such records, whose Hillas parameters
+       define no ellipse, from word 0 alone.
 
 2 Data formats
 ==============
@@ -399,10 +404,11 @@ in this order:
      - every field computed
 
 The centroid and the mean time are computed for every class but Empty.
-The header fields (event number, npix, seeds, qmax, threshold word) are
-given for every class. An image whose accepted pixels all have charge 0 is
-Empty, although npix is not 0; with both thresholds at 0 and all samples 0,
-every pixel seeds and npix is 1,024.
+The header fields (event number, npix, the small-image flag of release 1.2,
+seeds, qmax, threshold word) are given for every class. An image whose
+accepted pixels all have charge 0 is Empty, although npix is not 0; with
+both thresholds at 0 and all samples 0, every pixel seeds and npix is
+1,024.
 
 6.4 Parameter microprogram
 --------------------------
@@ -509,7 +515,11 @@ bits are zero.
      - 41:38
      - flags: 0 empty, 1 no spread, 2 round, 3 clipped
    * - 0
-     - 47:42
+     - 42
+     - small, 1 when npix (bits 26:16) is 0, 1 or 2 (0 in release 1.1,
+       section 13)
+   * - 0
+     - 47:43
      - reserved
    * - 0
      - 63:48
@@ -820,8 +830,9 @@ From release 1.1 the base layers also carry 11 groups of spare cells, 330
 logic cells and scan flip-flops with 88 tie cells, beside the units that
 they serve, and every clock leaf keeps a free load, so that a later fix can
 be made in the metal layers alone (floorplan, section 8). The spares serve
-such changes only. They are not part of the function, and no cell count of
-this specification includes them.
+such changes only. They are not part of the function of release 1.1, and no
+cell count of this specification includes them. Release 1.2 takes a few of
+them into the function (section 13).
 
 12 Saturation revision
 ======================
@@ -864,7 +875,37 @@ layout did not: no leaf within 50 um of those pins had a free load, so the
 four wrapper flags join leaves about 290 um away and their wires are
 buffered.
 
-13 Unit partition
+13 Small-image revision
+=======================
+
+Release 1.2 of the base revision adds the small-image flag to the record.
+Word 0 bit 42 is 1 when npix, the count of accepted pixels in word 0 bits
+26:16 of the same record, is 0, 1 or 2, and 0 when it is 3 or more. Both
+fields come from the same held count, so they always agree. The flag
+follows npix alone, whatever the image class. Accepted pixels of charge 0
+count, so an Empty image with npix 1,024 has the flag clear, and so does a
+No spread image of three pixels of which one is charged. A trigger that
+must drop every record without an ellipse therefore also tests flag bits
+38 (empty) and 39 (no spread).
+
+The other fields, the event schedule, the latency of exactly 4,096 cycles,
+the ports and the registers are those of release 1.1, and word 0 bits 47:43
+stay reserved and zero. The record does not tell the releases apart.
+Release 1.1 sends bit 42 as 0 in every record.
+
+Release 1.2 is built on the base layers of release 1.1 by a change of the
+metal and via layers below Metal5 alone. The comparison with 3 is made from
+spare cells of the parameter unit's group (section 11). Its result is ORed
+into the data input of record register bit 42 in the load cycle (cycle
+4,095), where release 1.1 loads 0. In the three shift cycles that follow,
+bit 42 of words 1 to 3 passes through that register unchanged. No cell is
+added, moved or resized.
+
+The saturation revision (section 12) includes the change and carries the
+flag as well. Its flag follows its own npix, which can differ from the base
+revision's because a saturated pixel cannot seed.
+
+14 Unit partition
 =================
 
 .. list-table:: Units

@@ -12,7 +12,7 @@ with open(path) as handle:
 
 
 def moved(name):
-    return os.path.join(folder, name) if name.startswith(("rtl/", "tb/")) else name
+    return os.path.join(folder, name) if name.startswith(("rtl/", "tb/", "tests/cases/")) else name
 
 
 design["files"] = [moved(name) for name in design["files"]]
@@ -20,6 +20,7 @@ design["inc"] = [moved(name) for name in design.get("inc", [])]
 bench = design["bench"]
 bench["files"] = [moved(name) for name in bench["files"]]
 bench["inc"] = [moved(name) for name in bench.get("inc", [])]
+bench["data"] = [moved(name) for name in bench.get("data", [])]
 
 for name in design["files"] + bench["files"]:
     if not os.path.exists(name):

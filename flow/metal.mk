@@ -17,16 +17,19 @@ metal: metal-gds metal-equivalence metal-scan-flush
 # Patched sources
 # ------------------------------------------------------------------------------
 # A copy of the base with the patches of eco/small applied in name order.
+# The bench's cases are written in the copy from its patched model.
 metal-sources: $(METAL_SOURCES)/design.json
 
-$(METAL_BUILD)/sources.sum: $(RTL_SOURCES) design.json $(wildcard tb/*) $(METAL_PATCHES) flow/eco_sources.py FORCE
+$(METAL_BUILD)/sources.sum: $(RTL_SOURCES) design.json $(wildcard tb/* model/*.py) $(METAL_PATCHES) flow/eco_sources.py FORCE
 	$(input_sum)
 
 $(METAL_SOURCES)/design.json: $(METAL_BUILD)/sources.sum
 	rm -rf $(METAL_SOURCES)
 	mkdir -p $(METAL_SOURCES)
-	cp -r rtl tb design.json $(METAL_SOURCES)/
+	cp -r rtl tb model design.json $(METAL_SOURCES)/
 	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SOURCES) < $$patch || exit 1; done
+	python3 $(METAL_SOURCES)/model/gen_cases.py > $(METAL_BUILD)/cases.log
+	python3 $(METAL_SOURCES)/tb/gen_bench_cases.py >> $(METAL_BUILD)/cases.log
 	python3 flow/eco_sources.py $(METAL_SOURCES)
 
 # ------------------------------------------------------------------------------
