@@ -28,6 +28,9 @@ include flow/handoff.mk
 include flow/metal.mk
 include flow/eco.mk
 include tests/eco_bench.mk
+include tests/metal_bench.mk
+include flow/mask.mk
+include flow/negative.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth unit-counts floorplan pdn place cts route final gds signoff equivalence check-floorplan early ci ci-flow picture picture-spares clean FORCE
@@ -194,35 +197,49 @@ STRAP_PITCH   := 200
 $(POWER_SOURCES): $(FINAL).odb flow/power_sources.py
 	SOURCES_DEF=$(FINAL).def SOURCES_OUT=$@ STRAP_PITCH=$(STRAP_PITCH) python3 flow/power_sources.py
 
-# The whole run builds both revisions from synthesis to GDS, the saturation
-# revision by its ECO on the base's routed database, then runs every check
-# of the sign-off command on each, one after the other. SIGNOFF_ARGS passes
-# options such as --record.
-SIGNOFF_JOBS ?= 8
+# The whole run builds the base from synthesis to GDS, release 1.2 by its
+# change in metal on the base's routed database and the saturation revision
+# by its ECO on release 1.2's, then runs every check of the sign-off command
+# on the three, side by side. SIGNOFF_ARGS passes options such as --record.
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
+METAL_SIGNOFF := signoff/ipe_metal.toml
 ECO_SIGNOFF  := signoff/ipe_eco.toml
 
 # The project's own checks on each final layout and netlist follow: clock
 # insertion, skew and SRAM lead, pin order, the hand-off views and their
-# check, the scan flush and the four-state reset run, the revision's
-# equivalence proof, its runs against the base RTL and the pixel-table
-# tests. Each is run even when an earlier one fails. The crossing proof runs
-# beside all of them, and its mutant after it.
-signoff: $(FINAL).gds $(POWER_SOURCES) $(ECO_FINAL).gds $(ECO_SOURCES)/design.json
+# check, the scan flush and the four-state reset run, each change's
+# equivalence proof and the proof that must find a swapped gate, the mask
+# report of release 1.2 and its fault, each change's runs against the base
+# and the pixel-table tests. Each is run even when an earlier one fails. The
+# crossing proof runs beside all of them, and its mutant after it.
+signoff: $(FINAL).gds $(POWER_SOURCES) $(METAL_FINAL).gds $(METAL_SOURCES)/design.json $(ECO_FINAL).gds $(ECO_SOURCES)/design.json
 	@status=0; \
 	$(MAKE) formal > $(BUILD)/formal.log 2>&1 & formal=$$!; \
-	signoff run $(SIGNOFF_FILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for revision in base eco; do \
+	signoff run $(SIGNOFF_FILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	signoff run $(METAL_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_metal.log 2>&1 & metal=$$!; \
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$metal || status=1; wait $$eco || status=1; \
+	cat $(BUILD)/signoff_base.log $(BUILD)/signoff_metal.log $(BUILD)/signoff_eco.log; \
+	for revision in base metal eco; do \
 	    $(MAKE) clock-report REVISION=$$revision || status=1; \
 	    $(MAKE) check-pins REVISION=$$revision || status=1; \
 	    $(MAKE) views REVISION=$$revision && $(MAKE) check-views REVISION=$$revision || status=1; \
 	done; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) metal-scan-flush || status=1; \
 	$(MAKE) eco-scan-flush || status=1; \
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(METAL_FINAL).v CHECKS=$(METAL_BUILD)/checks || status=1; \
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO_FINAL).v CHECKS=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) metal-equivalence || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) equivalence-negative REVISION=metal || status=1; \
+	$(MAKE) equivalence-negative REVISION=eco || status=1; \
+	$(MAKE) mask-report || status=1; \
+	$(MAKE) mask-report-fault || status=1; \
+	$(MAKE) metal-model || status=1; \
+	$(MAKE) metal-bench-on-base || status=1; \
 	$(MAKE) eco-bench-on-base || status=1; \
 	$(MAKE) pixel-table || status=1; \
 	$(MAKE) eco-pixel-table || status=1; \
