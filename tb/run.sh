@@ -7,7 +7,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build/bench}
-rtl_list=${RTL_LIST:-rtl/files.f}
+design=${DESIGN:-design.json}
+rtl_list=${RTL_LIST:-$(dirname "$design")/rtl/files.f}
 jobs=${JOBS:-4}
 mkdir -p "$build"
 
@@ -30,15 +31,20 @@ while read -r line; do
   [ -n "${line// /}" ] && rtl+=("$line")
 done < "$rtl_list"
 
-# Bench of design.json, or with TOP=ipe_tb_gates the clock gate bench of the
-# sign-off configuration
+# Bench of the design description, or with TOP=ipe_tb_gates the clock gate
+# bench: the same files with the gate and macro checkers beside them, and the
+# shift run added to the bench's runs
 top=${TOP:-ipe_tb}
-if [ "$top" = ipe_tb ]; then
-  read_bench='import json; bench = json.load(open("design.json"))["bench"]'
-else
-  read_bench='import sys, tomllib; bench = [b for b in tomllib.load(open("signoff/ipe.toml", "rb"))["extra_bench"] if b["top"] == sys.argv[1]][0]'
-fi
-mapfile -t bench < <(python3 -c "$read_bench"'; print("\n".join(bench["files"]))' "$top")
+read_bench='import json, os, sys
+bench = json.load(open(sys.argv[1]))["bench"]
+if sys.argv[2] == "ipe_tb_gates":
+    folder = os.path.dirname(bench["files"][-1])
+    bench["files"] += [os.path.join(folder, name) for name in ("ipe_tb_gate_checker.sv", "ipe_tb_macro_checker.sv", "ipe_tb_gates.sv")]
+    bench["plusargs"] += ["+test=shift +cases=workload"]
+elif sys.argv[2] != bench["top"]:
+    bench["files"] = []
+files = bench["files"]'
+mapfile -t bench < <(python3 -c "$read_bench"'; print("\n".join(files))' "$design" "$top")
 [ ${#bench[@]} -gt 0 ] || { echo "BUILD FAIL: no bench with top $top"; exit 1; }
 
 # Runs named as arguments (workload, stream ...), else those of the bench
@@ -46,7 +52,7 @@ if [ $# -gt 0 ]; then
   runs=()
   for name in "$@"; do runs+=("+test=$name"); done
 else
-  mapfile -t runs < <(python3 -c "$read_bench"'; print("\n".join(bench["plusargs"]))' "$top")
+  mapfile -t runs < <(python3 -c "$read_bench"'; print("\n".join(bench["plusargs"]))' "$design" "$top")
 fi
 
 # Build
