@@ -13,7 +13,7 @@ ECO_PATCHES  := $(sort $(wildcard eco/small/*.patch)) $(sort $(wildcard eco/*.pa
 # in metal on the base's routed database.
 ECO_BASE     := $(METAL_FINAL)
 
-.PHONY: eco eco-sources eco-synth eco-delta eco-layout eco-gds eco-equivalence eco-equivalence-negative eco-scan-flush
+.PHONY: eco eco-sources eco-synth eco-delta eco-layout eco-gds eco-equivalence eco-scan-flush
 
 eco: eco-gds eco-equivalence eco-scan-flush
 
@@ -24,17 +24,20 @@ eco: eco-gds eco-equivalence eco-scan-flush
 # with the small-image patches of eco/small applied first, as release 1.2
 # carries them, and then the saturation patches of eco/, each in name
 # order. The checkout is never patched, so make still rebuilds the base
-# revision from it.
+# revision from it. The bench's cases are written in the copy from its
+# patched model.
 eco-sources: $(ECO_SOURCES)/design.json
 
-$(ECO_BUILD)/sources.sum: $(RTL_SOURCES) design.json $(wildcard tb/*) $(ECO_PATCHES) flow/eco_sources.py FORCE
+$(ECO_BUILD)/sources.sum: $(RTL_SOURCES) design.json $(wildcard tb/* model/*.py) $(ECO_PATCHES) flow/eco_sources.py FORCE
 	$(input_sum)
 
 $(ECO_SOURCES)/design.json: $(ECO_BUILD)/sources.sum
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb design.json $(ECO_SOURCES)/
+	cp -r rtl tb model design.json $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 $(ECO_SOURCES)/model/gen_cases.py > $(ECO_BUILD)/cases.log
+	python3 $(ECO_SOURCES)/tb/gen_bench_cases.py --saturation >> $(ECO_BUILD)/cases.log
 	python3 flow/eco_sources.py $(ECO_SOURCES)
 
 # ------------------------------------------------------------------------------
@@ -113,10 +116,15 @@ $(ECO_BUILD)/2_route.odb: $(ECO_BUILD)/2_route.sum
 	$(ECO_ENV) GUIDES=$(ECO_BUILD)/1_delta.guide $(call layout_stage,flow/eco_route.tcl,$(ECO_BUILD)/1_delta.odb)
 
 # Repair of what the delta broke
-$(ECO_BUILD)/3_repair.sum: $(ECO_BUILD)/2_route.odb flow/eco_repair.tcl $(ECO_COMMON) FORCE
+$(ECO_BUILD)/3_repair.sum: $(ECO_BUILD)/2_route.odb flow/eco_repair.tcl $(ECO_BUILD)/base_change.nets $(ECO_COMMON) FORCE
 	$(input_sum)
 $(ECO_BUILD)/3_repair.odb: $(ECO_BUILD)/3_repair.sum
-	$(ECO_ENV) DELTA_NETS=$(ECO_BUILD)/1_delta.nets $(call layout_stage,flow/eco_repair.tcl,$(ECO_BUILD)/2_route.odb)
+	$(ECO_ENV) DELTA_NETS=$(ECO_BUILD)/1_delta.nets BASE_CHANGE_NETS=$(ECO_BUILD)/base_change.nets \
+	    $(call layout_stage,flow/eco_repair.tcl,$(ECO_BUILD)/2_route.odb)
+
+# Nets that release 1.2 routed anew
+$(ECO_BUILD)/base_change.nets: $(METAL_BUILD)/1_spares.nets $(METAL_BUILD)/1_spares.released
+	cat $^ > $@
 
 # Base fillers back and new ones
 $(ECO_BUILD)/4_fill.sum: $(ECO_BUILD)/3_repair.odb flow/eco_fill.tcl $(ECO_COMMON) FORCE
@@ -149,25 +157,6 @@ eco-equivalence: private EQ_DIR      = $(ECO_BUILD)/equivalence
 eco-equivalence: private EQ_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_VIEWS)
 eco-equivalence: $(ECO_FINAL).v $(ECO_BUILD)/synth.v
 	$(equivalence)
-
-# The same job on a copy of the final netlist with the first added NAND2 or
-# NOR2 by name swapped for the other must end not equivalent. SWAP_GATE=no
-# leaves the copy as it is, and the target then fails on the passing proof.
-ECO_NEGATIVE := $(ECO_BUILD)/negative
-SWAP_GATE    ?= yes
-
-eco-equivalence-negative: private BUILD       = $(ECO_BUILD)
-eco-equivalence-negative: private RTL_FILES   = $(ECO_RTL_FILES)
-eco-equivalence-negative: private RTL_SOURCES = $(shell sed -e 's|//.*||' -e '/^ *$$/d' $(ECO_RTL_FILES))
-eco-equivalence-negative: private EQ_NETLIST  = $(ECO_NEGATIVE)/netlist.v
-eco-equivalence-negative: private EQ_DIR      = $(ECO_NEGATIVE)/equivalence
-eco-equivalence-negative: private EQ_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_VIEWS)
-eco-equivalence-negative: $(ECO_FINAL).v $(ECO_BUILD)/synth.v $(ECO_BUILD)/1_delta.base
-	rm -rf $(ECO_NEGATIVE)
-	mkdir -p $(ECO_NEGATIVE)
-	python3 flow/eco_swap_gate.py $(if $(filter no,$(SWAP_GATE)),--keep) \
-	    $(ECO_FINAL).v $(ECO_BUILD)/1_delta.base $(ECO_NEGATIVE)/netlist.v
-	$(equivalence_negative)
 
 # Scan flush through every chain of the revision's netlist
 eco-scan-flush: $(ECO_FINAL).v

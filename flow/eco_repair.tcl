@@ -34,6 +34,14 @@ foreach name [split [string trim [read [open $::env(DELTA_NETS)]]] "\n"] {
 foreach net [rerouted_nets [lindex [read_layout_record $::env(BASE_RECORD)] 1]] {
     dict set delta_nets [$net getName] 1
 }
+
+# The nets of release 1.2's change in metal are open too, since that change
+# could add no buffer to its long wires.
+if {[info exists ::env(BASE_CHANGE_NETS)]} {
+    foreach name [split [string trim [read [open $::env(BASE_CHANGE_NETS)]]] "\n"] {
+        dict set delta_nets $name 1
+    }
+}
 set held {}
 set open 0
 foreach net [$block getNets] {

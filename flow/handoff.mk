@@ -8,17 +8,20 @@ handoff_default_goal := $(.DEFAULT_GOAL)
 # ------------------------------------------------------------------------------
 # Revision
 # ------------------------------------------------------------------------------
-# The base revision is the routed database of the main flow, the saturation
-# revision that of its ECO. REVISION=eco selects the second for every target
-# below.
+# The base revision is the routed database of the main flow (release 1.1),
+# release 1.2 that of its change in metal, and the saturation revision that
+# of its ECO. REVISION=metal or REVISION=eco selects one of the others for
+# every target below.
 REVISION          ?= base
 ECO_BUILD         ?= build/eco
+METAL_BUILD       ?= build/metal
 HANDOFF           ?= build/handoff
 HANDOFF_DB_base   := $(BUILD)/13_final
+HANDOFF_DB_metal  := $(METAL_BUILD)/final
 HANDOFF_DB_eco    := $(ECO_BUILD)/5_final
 HANDOFF_DB        := $(HANDOFF_DB_$(REVISION))
 ifeq ($(HANDOFF_DB),)
-$(error REVISION must be base or eco, not '$(REVISION)')
+$(error REVISION must be base, metal or eco, not '$(REVISION)')
 endif
 
 HANDOFF_OUT       := $(HANDOFF)/$(REVISION)
@@ -56,7 +59,7 @@ VIEW_FILES        := $(TOP).gds $(TOP).lef \
                      $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) \
                      $(TOP).pin_order
 
-.PHONY: views views-eco check-views check-views-eco clock-report check-pins
+.PHONY: views views-eco check-views check-views-eco views-metal check-views-metal clock-report check-pins
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -117,6 +120,9 @@ check-views:
 
 views-eco check-views-eco:
 	$(MAKE) $(@:-eco=) REVISION=eco
+
+views-metal check-views-metal:
+	$(MAKE) $(@:-metal=) REVISION=metal
 
 # Arguments: script, view kind, constraints, corners with their parasitics
 define write_view
