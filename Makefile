@@ -307,15 +307,23 @@ picture-spares: $(SPARES_DEF)
 # The goals are judged in make signoff, since the outline's goal needs the
 # routed layout; the bench itself fails on a record that is not exactly
 # 4,096 cycles after its event.
-CI_STEPS := ci-bench ci-model ci-unit xprop ci-flow ci-equivalence ci-early scan-flush formal formal-mutant
+CI_STEPS := ci-bench gate-bench ci-model ci-unit xprop ci-flow ci-equivalence ci-early scan-flush formal formal-mutant
 SIGNOFF_CI := lock,design,bench,mutants,coverage
-.PHONY: $(CI_STEPS) formal formal-mutant
+.PHONY: $(CI_STEPS) eco-gate-bench formal formal-mutant
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-bench:
 	signoff run $(SIGNOFF_FILE) --only $(SIGNOFF_CI) -j $(NUM_THREADS) --out $(BUILD)/signoff_ci
+
+# Clock gate bench, outside sign-off since its checkers reach inside the
+# design
+gate-bench:
+	TOP=ipe_tb_gates BUILD_DIR=$(BUILD)/gate_bench JOBS=$(NUM_THREADS) bash tb/run.sh
+
+eco-gate-bench: $(ECO_SOURCES)/design.json
+	TOP=ipe_tb_gates DESIGN=$(ECO_SOURCES)/design.json BUILD_DIR=$(ECO_BUILD)/gate_bench JOBS=$(NUM_THREADS) bash tb/run.sh
 
 ci-model:
 	python3 tests/model/test_model.py

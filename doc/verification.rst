@@ -174,9 +174,11 @@ records matched the model.
 The testbench is run by the sign-off command, ``signoff run
 signoff/ipe.toml --only lock,design,bench``, or alone by ``bash tb/run.sh
 [RUN ...]``, which builds it in the simulator and prints each run's verdict,
-time and figures (``BUILD_DIR`` moves its build folder). The case files are
-rewritten by ``python3 tb/gen_bench_cases.py`` whenever the reference model
-or ``WINDOW_POSITIONS`` changes.
+time and figures (``BUILD_DIR`` moves its build folder). It takes its
+files and runs from design.json, or from the design description named by
+``DESIGN``, such as a revision's patched copy. The case files are rewritten
+by ``python3 tb/gen_bench_cases.py`` whenever the reference model or
+``WINDOW_POSITIONS`` changes.
 
 2.5 Clock gate bench
 --------------------
@@ -205,14 +207,15 @@ and requires the macro enable to be low at every clock edge while
 ``scan_en`` is high (partition specification, section 9.1).
 
 A failed check is an error of the run, which then ends with ``BENCH
-FAIL``. The checkers are bound to cells and macros rather than connected to
-named nets, because the sign-off command flattens the design for its mutants
-and the nets then lose their names. Since the bench reaches inside the
-design, it is an extra bench of the base revision's sign-off configuration.
-It runs the nine runs of section 2.3 and the shift run below for mutants and
-coverage, but does not count at a release, and the gate-level simulations
-run the testbench of section 2.1 alone. ``TOP=ipe_tb_gates bash tb/run.sh``
-runs it in the simulator.
+FAIL``. The checkers are bound to the kit's cells and macros rather than
+connected to named nets, so they find every instance in any hierarchy,
+flattened or not. Since the bench reaches inside the design, it is not part
+of the sign-off configuration, and the sign-off command's bench,
+gate-level, coverage and mutant runs use the testbench of section 2.1
+alone. ``TOP=ipe_tb_gates bash tb/run.sh`` runs the clock gate bench in the
+simulator, with the runs of the design description and the shift run below,
+and fails when any run fails. With ``DESIGN=build/eco/src/design.json`` it
+runs the saturation revision's patched copy (section 9.5).
 
 The shift run (``+test=shift +cases=workload``) holds ``test_mode`` high from
 its start, so the design must work as in functional mode while ``scan_en``
@@ -257,11 +260,50 @@ results are listed below.
    * - parameter gate test enable tied to 0
      - 1 of 10 (shift)
      - ``parameters clock gate closed during a shift``
+   * - gate test enable inverted in ``ipe``, so every gate is open in
+       functional mode
+     - 10 of 10
+     - ``moments clock edge with the core in reset`` (core cycle 1)
+   * - ``~scan_en`` left out of the sample buffer wrapper alone
+     - 1 of 10 (shift)
+     - ``...u_smp_b0_w1.u_sram.u_macro_checker enabled while scan_en is
+       high``, and the same for the other five sample macros
 
 The testbench of section 2.1 passes all its runs on every copy, so none of
 these changes is seen at the ports. A copy of the bench whose parameter
 window ends at cycle 9,000 fails the workload run with ``BENCH FAIL
-workload: clock gate windows``, since no window of that unit is judged.
+workload: clock gate windows``, since no window of that unit is judged. The
+last two changes were run with the bench's present file and run lists, and
+the bench passes all ten runs on the unchanged RTL (build 64 s, runs 4.3 s).
+
+2.6 Checks that stay outside the testbench
+------------------------------------------
+
+None of the gate and macro checks could be turned into a check at the
+ports, for the reasons below.
+
+- A gate held open or opened early gives its unit clock edges outside its
+  slot. The units' counters start from the sequencer's start pulses, the
+  moment sums are cleared by the first pair of the third pass, and the
+  record fields are loaded only by the parameter program, so the extra
+  edges change only power. With every gate open in functional mode the
+  testbench passes all nine runs, which include resets at every step of the
+  schedule and events at the 4,096-cycle interval.
+- A gate closed while ``scan_en`` and ``test_mode`` are high, or a macro
+  enabled then, matters only during a scan shift. A port test would have to
+  raise ``scan_en`` in functional operation, for which the interface
+  specification defines no result. On the stitched netlist ``scan_en`` also
+  switches every flip-flop to its scan input, so such a run could not pass
+  on the netlists, where the sign-off command runs the same testbench.
+- The macro contents that a shift must keep are never seen at the ports
+  afterwards either. After the core reset that ends a shift, every event
+  writes all 3,072 words of its bank before the sweep reads it, every sweep
+  writes each row buffer entry before it reads it, and every pixel-table
+  entry is written once in each sweep before the cleaning passes read it.
+
+The clock gate bench is therefore the project's own check of the clock
+gates and macro enables, run apart from the sign-off command. Its survivors
+in the mutant draws are listed in section 7.3.
 
 3 Reference model
 =================
@@ -398,7 +440,8 @@ mutant written in by hand and the safety task run on the copy.
 
 ``signoff run signoff/ipe.toml --only coverage`` runs every testbench run
 on the RTL with line and branch coverage. All 1,098 lines (100%) and 500 of
-503 branches (99.4%) are reached, against 90% each. No exclusion is used.
+503 branches (99.4%) are reached, against 90% each, by the testbench of
+section 2.1 alone (run mut-own-1). No exclusion is used.
 The three branches that are not reached are listed below.
 
 .. list-table:: Branches not reached
@@ -425,68 +468,73 @@ The three branches that are not reached are listed below.
 7.1 Draws
 ---------
 
-``signoff run signoff/ipe.toml --only lock,design,bench,mutants -j 4
-[--seed N]`` draws 30 mutants over all modules and 20 in control logic, and
-runs every run of the testbench and of the clock gate bench (section 2.5) on
-each. The bars are 85% of the first group and 70% of the second. A mutant
-proved to change no output is replaced, and one set aside by rule is
-redrawn. The goals are left out of these runs, because the die-area goal
-needs the routed layout. Each draw took 7 to 11 minutes.
+``signoff run signoff/ipe.toml --only design,bench,mutants -j 3 [--seed N]``
+draws 30 mutants over all modules and 20 in control logic, and runs every
+run of the testbench of section 2.1 on each. The bars are 85% of the first
+group and 70% of the second, at a release as in every run. A mutant proved
+to change no output is replaced, and one set aside by rule is redrawn. The
+clock gate bench (section 2.5) is not run by the draws.
 
-The draws on the present benches are listed below. The clock gate bench
-does not count at a release, so the share caught by the testbench of
-section 2.1 alone is also given. It equals what each draw caught before the
-clock gate bench was added. Before the changes of section 7.2 the default
-draw caught 27 of 30 and 16 of 20.
+The draws below ran one at a time with three jobs, on a working tree whose
+RTL, testbench, case files and configuration are those of commit 86bf7ed,
+in which signoff/ipe.toml has no extra bench. The default draw's run also
+measured coverage (section 6).
 
 .. list-table:: Mutant draws
    :header-rows: 1
-   :widths: 12 18 13 13 26 18
+   :widths: 12 16 14 14 12 32
 
    * - Draw
      - Run
      - All modules
      - Control logic
-     - Testbench alone
+     - Time
      - Result
    * - default
-     - mutants-default-2
-     - 29 of 30
-     - 17 of 20
-     - 28 of 30, 16 of 20
-     - pass
-   * - ``--seed 2``
-     - mutants-s2-2
-     - 30 of 30
-     - 18 of 20
-     - 28 of 30, 18 of 20
-     - pass
-   * - ``--seed 3``
-     - mutants-s3-2
-     - 26 of 30
-     - 20 of 20
-     - 25 of 30, 19 of 20
+     - mut-own-1
+     - 28 of 30
+     - 16 of 20
+     - 10 min
      - pass
    * - ``--seed 1``
-     - mutants-s1-2
-     - 26 of 30
+     - mut-own-2
+     - 24 of 30
      - 15 of 20
-     - 24 of 30, 15 of 20
-     - pass
+     - 13 min
+     - fail, 80% against 85%
+   * - ``--seed 3``
+     - mut-own-3
+     - 25 of 30
+     - 19 of 20
+     - 10 min
+     - fail, 83.3% against 85%
 
-At a release the ``--seed 3`` and ``--seed 1`` draws would miss the first
-bar (83.3% and 80% against 85%). Their remaining survivors in the first
-group cannot be seen at the ports, or in the case of the crossing only
-through metastability (section 7.3).
+The ``--seed 1`` and ``--seed 3`` draws miss the first bar, and so the
+release bars, by two mutants and one. They stay listed misses. Each of
+their survivors is argued in section 7.3 and none of them can be seen at
+the ports, so no test was added for them. Four of them (``--seed 1``
+numbers 7 and 9, ``--seed 3`` numbers 14 and 92) are macro enables that
+ignore ``scan_en`` or clock gates held open, which the clock gate bench
+catches outside the sign-off command. With it both draws reached 26 of 30
+(runs mutants-s1-2 and mutants-s3-2 below).
+
+The ``--seed 2`` draw was not run again. Before the clock gate bench was
+taken out of the configuration, the draws counted it as an extra bench and
+all four passed: default 29 of 30 and 17 of 20 (run mutants-default-2),
+``--seed 2`` 30 of 30 and 18 of 20 (mutants-s2-2), ``--seed 3`` 26 of 30 and
+20 of 20 (mutants-s3-2), ``--seed 1`` 26 of 30 and 15 of 20 (mutants-s1-2).
+The testbench alone caught 28 of 30 and 18 of 20 of the ``--seed 2`` draw in
+that run.
 
 7.2 Survivors answered by tests
 -------------------------------
 
-The survivors below were killed by tests added to existing runs or by the
-clock gate bench (section 2.5). Each kill was first shown with the mutant's
-simulation on the new cases, or for the clock gate bench on a copy of the
-RTL with a similar change written in by hand, and then by the draw of
-section 7.1.
+The survivors below were killed by tests added to existing runs. Each kill
+was first shown with the mutant's simulation on the new cases and then by
+a draw. The default draw's 4 and the ``--seed 1`` draw's 97 are caught by
+the images run in runs mut-own-1 and mut-own-2, and the ``--seed 3`` draw's
+21 and 102 by the images and ahb runs in mut-own-3. The ``--seed 2`` rows
+come from run mutants-s2-2.
 
 .. list-table:: Survivors killed
    :header-rows: 1
@@ -520,33 +568,16 @@ section 7.1.
    * - 3, 102
      - ipe_handshake_fabric: no settle after the core is seen leaving reset
      - ahb run, after the lag sweep was added
-   * - default 19; 2, 16; 3, 14; 3, 92
-     - one or all clock gates held open in functional mode (test enable of
-       the window-sum or moment gate inverted or stuck at 1,
-       ``gate_test_enable`` inverted, moment enable stuck at 1)
-     - clock gate bench, every run (ahb first in the draws): gated edges
-       in reset and outside the unit's window
-   * - 2, 12
-     - ipe_sequencer: the sweep gate enable without reset
-     - clock gate bench, shift, core_reset and stream runs: sweep clock
-       edges while the core is in reset
-   * - default 100
-     - ``scan_en`` taken as 1 in ``scan_en & test_mode``
-     - shift run of the clock gate bench: with ``test_mode`` high and
-       ``scan_en`` low every gate opens
-   * - 1, 7; 1, 9
-     - SRAM wrappers: the macro enable of the bank 1 word 0 sample macro,
-       or of row buffer 2's low line macro, ignores ``scan_en``
-     - shift run of the clock gate bench: the macro is enabled while
-       ``scan_en`` is high
 
 7.3 Survivors that cannot be seen at the ports
 ----------------------------------------------
 
-The survivors below change no port in functional mode, or change one only
-through effects that the zero-delay simulation cannot show. Each is argued
-from the RTL and, where marked, shown by simulation or by the crossing
-proof. They are not counted as caught.
+The survivors of the draws of section 7.1 are listed below, with those of
+the ``--seed 2`` draw from run mutants-s2-2. They change no port in
+functional mode, or change one only through effects that the zero-delay
+simulation cannot show. Each is argued from the RTL and, where marked,
+shown by simulation, by the crossing proof or by the clock gate bench. They
+are not counted as caught.
 
 .. list-table:: Survivors argued
    :header-rows: 1
@@ -555,6 +586,27 @@ proof. They are not counted as caught.
    * - Draw, no.
      - Mutant
      - Reason
+   * - default 19; 3, 14; 3, 92; 2, 16
+     - one or all clock gates held open in functional mode (test enable of
+       the window-sum or moment gate inverted or stuck at 1,
+       ``gate_test_enable`` inverted, moment enable stuck at 1)
+     - The extra edges change only power (section 2.6). The clock gate
+       bench fails every run: gated edges in reset and outside the unit's
+       window.
+   * - default 100
+     - ``scan_en`` taken as 1 in ``scan_en & test_mode``
+     - Every gate opens while ``test_mode`` is high, which functional mode
+       never has. The shift run of the clock gate bench fails.
+   * - 2, 12
+     - ipe_sequencer: the sweep gate enable without reset
+     - Only sweep clock edges while the core is in reset, when the units
+       are held in reset. The clock gate bench fails the shift, core_reset
+       and stream runs.
+   * - 1, 7; 1, 9
+     - SRAM wrappers: the macro enable of the bank 1 word 0 sample macro,
+       or of row buffer 2's low line macro, ignores ``scan_en``
+     - Only during a scan shift (section 2.6). The shift run of the clock
+       gate bench fails: the macro is enabled while ``scan_en`` is high.
    * - default 29
      - ipe_parameters: the value loaded into the round test's C flag
        inverted, in every load cycle
@@ -608,14 +660,19 @@ proof. They are not counted as caught.
    * - 1, 4
      - ipe_parameters: the no-spread flag also loaded with T + m = 0
      - T + m = 0 with a + b > 0 needs a' = b' = c' = 0 under a shift set by
-       ``|d|`` or ``|e|`` of at least 2^29 (a + b). Since d^2 is at most Q^2 var(t) a
-       (and e^2 at most Q^2 var(t) b), that needs Q above 2^23, beyond 1,024
-       pixels of 8,188.
-   * - 1, 20; 1, 22
-     - gradient clip flag inverted in its register (reset value 1), and the
-       event threshold copy without reset
-     - Both are loaded by every parameter program before the record is
-       loaded.
+       ``|d|`` or ``|e|`` of at least 2^29 (a + b). Since d^2 is at most
+       Q^2 var(t) a (and e^2 at most Q^2 var(t) b), that needs Q above
+       2^23, beyond 1,024 pixels of 8,188.
+   * - 1, 20
+     - gradient clip flag inverted at its register's output, and so on its
+       hold path (reset value 1)
+     - Equivalent. The flag is loaded in the gradient capture and toggles
+       at every later parameter clock edge, an odd number in every
+       program, so it ends equal to the design's before the record is
+       loaded. Every run passes with the mutant on (run mut-own-2).
+   * - 1, 22
+     - the event threshold copy without reset
+     - It is loaded by every parameter program before the record is loaded.
    * - 1, 29
      - bit length of Y wrong for values below 2^15
      - Only sizes above 30 bits change the normalization.
@@ -840,11 +897,10 @@ bench,coverage,mutants -j 4`` on the patched copy.
        saturation logic and is caught by the saturation run.
 
 The pixel-table test on the patched copy passes all 54 cases. The other
-draws of the revision are below. The revision's configuration does not run
-the clock gate bench of section 2.5, so its draws keep the survivors at the
-clock gates and macro enables that the base draws now catch (section 7.2).
-Every other survivor outside the saturation logic is a survivor of the base
-draw with the same seed (section 7.3).
+draws of the revision are below. Neither revision's configuration runs the
+clock gate bench of section 2.5, so the draws of both keep the survivors at
+the clock gates and macro enables. Every survivor outside the saturation
+logic is a survivor of the base draw with the same seed (section 7.3).
 
 .. list-table:: Mutant draws of the revision
    :header-rows: 1
@@ -867,43 +923,17 @@ draw with the same seed (section 7.3).
      - 15 of 20
      - fail, 80% against 85%, as in the base draw
 
-signoff/ipe_eco_gates.toml is the revision's configuration with the clock
-gate bench of section 2.5 added as an extra bench, on the patched copy of
-the bench, with the revision's eleven runs and the shift run. It is run
-apart (``signoff run signoff/ipe_eco_gates.toml --only
-lock,design,bench,mutants,coverage -j 4 [--seed N]``); the revision's whole
-sign-off keeps signoff/ipe_eco.toml. With the clock gate bench every draw
-of the revision passes, and each survivor is a survivor of the base draw
-with the same seed and number, argued in section 7.3.
+The ``--seed 1`` draw misses the first bar by two mutants, as the base
+draw does (section 7.1), and stays a listed miss.
 
-.. list-table:: Mutant draws of the revision with the clock gate bench
-   :header-rows: 1
-   :widths: 12 22 14 14 22 16
-
-   * - Draw
-     - Run
-     - All modules
-     - Control logic
-     - Testbench alone
-     - Result
-   * - default
-     - mutants-eco-gates-1
-     - 29 of 30
-     - 17 of 20
-     - 93.3%, 80%
-     - pass
-   * - ``--seed 3``
-     - mutants-eco-gates-s3
-     - 27 of 30
-     - 20 of 20
-     - 86.7%, 95%
-     - pass
-   * - ``--seed 1``
-     - mutants-eco-gates-s1
-     - 26 of 30
-     - 15 of 20
-     - 80%, 75%
-     - pass; by the testbench alone the first bar is missed
+The clock gate bench runs on the patched copy with ``TOP=ipe_tb_gates
+DESIGN=build/eco/src/design.json bash tb/run.sh``, which adds the shift run
+to the revision's eleven runs. All twelve runs pass on the present copy
+(build 88 s, runs 7.3 s). While it was an extra bench of a copy of the
+revision's configuration, every draw of the revision passed with it:
+default 29 of 30 and 17 of 20 (run mutants-eco-gates-1), ``--seed 3`` 27 of
+30 and 20 of 20 (mutants-eco-gates-s3) and ``--seed 1`` 26 of 30 and 15 of 20
+(mutants-eco-gates-s1).
 
 Mutant 13 of the ``--seed 3`` draw held bit 44 of the bank 1 word 2
 wrapper at 1 in its full-scale compare, so that sample 14 at 0x7EF would
@@ -959,10 +989,12 @@ mutant. It is equivalent in functional mode.
 -------------------------------
 
 ``make eco-equivalence`` proves the revision's final netlist equal to the
-patched RTL. ``make eco-equivalence-negative`` runs the same job on a copy
-of that netlist in which the first added two-input NAND or NOR by name
-(eco_saturation_0171, in the increment of the saturated count) is swapped
-for the other, and passes only on a verdict of not equivalent. The checker
+patched RTL. The negative proof of the 1.1 release (now ``make
+equivalence-negative REVISION=eco NEGATIVE_REACH= NEGATIVE_ADDED=yes``)
+runs the same job on a copy of that netlist in which the first added
+two-input NAND or NOR by name (eco_saturation_0171, in the increment of the
+saturated count) is swapped for the other, and passes only on a verdict of
+not equivalent. The checker
 named the count's registers as the points that differ but ended undecided
 (exit 2 after 2,478 s), since a run in which the designs part must hold a
 saturated pixel-table write of a sweep and it found none. The NOR2 of the
@@ -985,14 +1017,147 @@ the registers paired one to one, which would decide a difference in one
 frame, is itself undecided on the unchanged netlist (the 44 spare flops and
 the clock gates' inverter trees have no partner), so it cannot serve.
 
-The proof has therefore not been seen to end as not equivalent, the target
-fails, and it stays a listed miss: what limits it is that the checker
-answers "not equivalent" only with a run it can replay, and finds none to
-the sweep. The checker's diagnosis, which names the swapped gate and the
-register behind it each time, is the strongest evidence so far that the
-proof sees a change in the added logic.
+On the added logic the proof has therefore not been seen to end as not
+equivalent, and that stays a listed miss: what limits it is that the
+checker answers "not equivalent" only with a run it can replay, and finds
+none to the sweep. The checker's diagnosis, which names the swapped gate
+and the register behind it each time, is the strongest evidence so far
+that the proof sees a change in the added logic.
 
-10 What is not verified
+``make equivalence-negative`` shows that the job can fail on each
+revision's netlist. ``REVISION`` picks the netlist (eco, metal, or base for
+the 1.1 base). The target first proves the unchanged netlist, which must
+pass, so that a later verdict is due to the swap alone. It then swaps one
+two-input NAND for the NOR of the same size, or the other way round, in a
+copy and runs the job again. It passes only if the checker exits with 1
+and reports not equivalent. A pass, an undecided end or a crash fails it,
+and with ``SWAP_GATE=no`` it fails on the passing proof.
+
+The gate is the NAND2 or NOR2 nearest to the AHB read data output, found
+by walking back through the netlist and through registers by their data
+input. On all three netlists it is _25984_, which forms the next value of
+the ``hrdata[4]`` register. A read of the threshold register in the first
+cycle after reset shows the change, since the default threshold has bit 4
+set. The table below gives the runs, each with two threads.
+
+.. list-table:: Proofs that must find a swapped gate
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Unchanged
+     - Swapped copy
+   * - eco-negative-6
+     - saturation revision on release 1.2
+     - equivalent, 23 s
+     - not equivalent, 72 s
+   * - eco-negative-7
+     - release 1.2
+     - equivalent, 29 s
+     - not equivalent, 138 s
+   * - eco-negative-8
+     - 1.1 base
+     - equivalent, 16 s
+     - not equivalent, 103 s
+
+In each trace both resets are held over two clock edges. They end together
+with a read of the threshold register, and the designs differ at
+``hrdata[4]`` at the first rising edge of hclk after reset. With the copy
+unchanged, both proofs passed in 19 to 23 s and the target failed. The
+trace's waves of ``hrdata`` do not show the read value in either design,
+so the cycle count rests on the stated frame and the input waves.
+
+These runs show that the comparison works on each netlist and ends in a
+verdict when a difference can be reached within a few cycles. They show
+nothing about a difference in logic that acts late. A netlist without the
+small-image flag compared with sources that have it also ended undecided
+(293 and 1,480 s, run eco-negative-9), naming the record register's bit
+42: a fault that acts only at a record load leaves the proof undecided,
+and since only a pass counts, the revision's own proof then fails rather
+than passing.
+
+10 Small-image revision
+=======================
+
+10.1 Testbench of the revision
+------------------------------
+
+Release 1.2 (partition specification, section 13) is verified with the
+base testbench and eco/small/bench.patch, which ``make metal-sources``
+applies with the RTL and model patches of eco/small to the copy under
+build/metal/src. ``make eco-sources`` applies them to the saturation
+revision's copy before its own patches. Each copy writes its own cases
+from its patched model (``model/gen_cases.py``, then
+``tb/gen_bench_cases.py``, with ``--saturation`` in the saturation copy),
+and the testbench reads them from the folder of its own package file, so
+the checkout's cases stay those of release 1.1. The patch keeps every run
+and changes the testbench in three ways:
+
+- The record checker names word 0 bit 42 ``small`` and bits 47:43
+  ``reserved0`` in a mismatch.
+- The record checker compares bit 42 of every record with its own bits
+  26:16 (1 below 3), a check that does not rest on the model.
+- Four images are added to the images run, listed below. With them the run
+  holds images with npix 0 (noise_only and seven more), 1, 2, 3 and up to
+  1,024.
+
+The images that the patch adds are listed below.
+
+.. list-table:: Images of the small-image flag (images run)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Image
+     - What it shows
+   * - small_one_pixel
+     - a lone seed ringed at distance 2 by own sums of -2,000, so that no
+       neighbour seeds: npix 1, flag set
+   * - small_two_pixels
+     - the same seed with one boundary pixel of charge 200: npix 2, flag
+       set
+   * - small_three_pixels
+     - the same seed with two boundary pixels: npix 3, flag clear
+   * - small_corner_three
+     - a charge of 600 on pixel (0, 0), whose two neighbours seed on it:
+       npix 3, No spread, flag clear
+
+``make metal-model`` models every image of the images and saturation runs
+with the release 1.1 model and the patched one. The records must be equal
+but for bit 42, which must follow the rule, and npix 0 to 3 and both flag
+values must be met (78 images pass). A copy with the bench patch but the
+release 1.1 model fails 15 of the checks.
+
+10.2 Runs on release 1.1
+------------------------
+
+``make metal-bench-on-base`` applies the bench and model patches alone to a
+copy and simulates the images run on the release 1.1 RTL and on its routed
+netlist (build/ipe/13_final.v, kit cell models without timing). It passes
+only when each fails through bit 42 alone: every printed error is a model
+mismatch in the field ``small`` alone, a flag error against npix, or the
+shortfall of matched records, with as many flag errors as mismatches and
+no error left unprinted. Its result on the present design is below.
+
+.. list-table:: Small-image runs on release 1.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - images on the RTL
+     - fails, 10 records differ at bit 42 alone (npix 0 on eight images,
+       npix 1 and 2), each also breaks the flag rule
+   * - images on the routed netlist
+     - fails, the same 10 records
+
+The target was seen to fail with the release 1.2 RTL in place of the base
+(the run passes), on an RTL copy whose word 0 bit 43 is set (errors beyond
+the bench's print limit), and its check of the log on logs with an AHB
+error added, with a second field in a mismatch, with the flag errors
+removed and with the verdict removed. The release 1.1 testbench passes the
+images run on the same netlist.
+
+11 What is not verified
 =======================
 
 The following was not run or cannot be seen by the checks above:
@@ -1005,8 +1170,12 @@ The following was not run or cannot be seen by the checks above:
   table (the pixel-table test covers the model's cases only, not the
   testbench's own images or random events);
 - scan shift through the chains, which exist only in the stitched netlist
-  (tests/scan/ holds its own check); the clock gates' test enable and the
-  macro enables during a shift are checked on the RTL alone (section 2.5);
+  (tests/scan/ holds its own check);
+- the gated clocks and the macro enables, which only the clock gate bench
+  checks, on the RTL alone and outside the sign-off command's runs (sections
+  2.5 and 2.6);
+- the ``--seed 1`` and ``--seed 3`` mutant draws, which miss the first bar
+  with the testbench alone (section 7.1);
 - metastability and skew at the crossing, which the top-level simulation
   does not model and the crossing proof covers;
 - power, timing and everything after synthesis;

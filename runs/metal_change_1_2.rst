@@ -1,0 +1,167 @@
+.. ===========================================================================
+.. metal_change_1_2.rst : release 1.2, small-image flag in metal
+.. ===========================================================================
+
+=================================================
+Run record: release 1.2, small-image flag in metal
+=================================================
+
+Release 1.2 sets record word 0 bit 42 (``small``) when npix is 0, 1 or 2
+(specification, section 13). It is built on the released 1.1 base layout
+by metal and via layers alone: the logic that the change adds is mapped
+onto the spare cells that the base layers carry (floorplan, section 8),
+and no cell is added, removed, moved or resized (``make metal``,
+flow/metal.mk).
+
+1 Stages
+========
+
+The change needs no new register. Only the data input of
+``record_words[42]`` changes: in the record-load cycle it takes the flag
+instead of 0. The delta (eco/small/ipe_small_delta.sv) ORs the flag term
+into the register's present next state, and is synthesized alone from the
+logic cells of the spare mix (11 cells: five NOR2, two NAND2, two A21OI,
+one AND2, one inverter).
+
+.. list-table:: Stages of the change (flow/metal.mk)
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - 1_spares
+     - flow/metal_eco.tcl
+     - hooks to the base nets, the nearest spare group by name, free spares
+       ordered by the other wires over their pins, a gate that the group
+       lacks built from its opposite and an inverter, incremental global
+       route of the touched nets on Metal2 to Metal4
+   * - 2_route
+     - flow/metal_route.tcl
+     - every other net made special with its wire's shapes for the route,
+       detailed route of the touched nets, checks of cells, markers,
+       antennas and moved nets
+   * - final
+     - flow/change_finish.tcl
+     - final database, netlists, SPEF and reports, spare check with the
+       used spares listed, then the GDS
+
+2 Results
+=========
+
+The nearest group to the driven register is the parameters group, 326 um
+away. The delta's five NOR2 gates meet four in the group, so one is built
+from an OR2 and an inverter, and 12 spares are used. The figures below
+come from run so-metal-1 (``signoff run signoff/ipe_metal.toml --only
+logic,timing,layout,decks`` on the layout of commit 75687d8) beside the
+1.1 base of run full-7.
+
+.. list-table:: 1.1 base and release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 base (full-7)
+     - Release 1.2 (so-metal-1)
+   * - Setup slack, slow corner
+     - +0.452 ns
+     - +0.451 ns
+   * - Hold slack, fast corner
+     - +0.116 ns
+     - +0.116 ns
+   * - Port skew
+     - 0.424 ns
+     - 0.423 ns
+   * - Static IR drop
+     - 0.032%
+     - 0.032%
+   * - Cells added, removed, moved, resized
+     - 
+     - 0, 0, 0, 0
+   * - Nets routed anew
+     - 
+     - 34 (31 that the change connects, 3 that lay over used spare pins)
+   * - Spares used
+     - 0 of 330
+     - 12 of 330, all in the parameters group
+   * - DRC markers, LVS
+     - 0, clean
+     - 0, clean
+   * - Load limit (64 fF)
+     - met
+     - broken at 12 pins, 119 fF worst (section 4)
+
+The frozen check passes on base layers, clock tree, ports, pins, pin order,
+outline and the grid's layers (Metal5, TopMetal1, Via4, TopVia1). The mask
+report (``make mask-report``) lists seven changed masks, Metal1 to Metal4
+and Via1 to Via3, and no front-end or held layer.
+
+.. code-block:: text
+
+   metal_eco: nearest group parameters, 326 um from the driven pins
+   metal_eco: 8 nets give way at the used spares' pins
+   metal_eco: 12 spares used for 11 delta cells, 0 cells added
+   metal_eco: 31 nets touched
+   metal_route: 31 nets to route, 8 free to give way, 54179 held
+   metal_route: 0 router markers, 0 antenna violations
+   metal_route: against the base: 0 cells added, 0 removed, 0 moved,
+       0 resized, 34 nets routed anew; fillers 0 added, 0 removed
+
+3 Failed attempts
+=================
+
+Each attempt below was a run of the stage scripts on the same base.
+
+- The first delta compared npix_held[10:2] with zero, which also flags
+  npix = 3. The design review of the change found it (row M1); the delta
+  now states npix < 3 over all eleven bits, and the equivalence proof of
+  the release checks it against the patched RTL.
+- Routed with every other net held dont_touch, the router moved four
+  neighbouring nets to reach the spares' pins, one of them with Metal5
+  wire. The stage now makes every other net special for the route, with
+  its wire's shapes as special wires.
+- With the held nets special, two inverter outputs had no access point
+  (DRT-0073): a held Metal2 wire ran exactly over each pin, since the base
+  router had used the space over the open spares. The stage now orders the
+  free spares by the wires of other nets over their pins and lets the
+  nets that still lie over a used pin give way (three of eight moved).
+- With the special wires beside the held nets' own wires, the router saw
+  390,094 cut shorts of each net with itself and routed slowly. The own
+  wire is now detached during the route and joined again afterwards; the
+  route then took 4 s with no marker.
+
+4 Load limit
+============
+
+The design's SDC limits every driver to 64 fF (constraints/ipe_common.sdc).
+The change's inputs are the eleven npix_held registers, about 440 um from
+the parameters group, and the present next state of ``record_words[42]``,
+326 um from it. Each input therefore becomes a long wire on a weak driver
+(sg13g2_sdfrbpq_1 or sg13g2_inv_1), and a change in metal can add no
+buffer near the drivers.
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 12 pins over; worst
+       u_parameters.npix_held[5]$_DFFE_PN0P_/Q 119.2 fF (at most 64),
+       u_parameters.npix_held[4]$_DFFE_PN0P_/Q 112.5 fF (at most 64)
+
+A second route (run metal-spacing-1) gave the touched nets a rule of three
+times the spacing on Metal3 and Metal4. At nominal extraction it left the
+eleven register outputs at 54 to 91 fF (96 fF worst before), still over
+the limit, so it was not kept. No spare group lies nearer to those
+registers: the groups stand at unit anchors, and the parameters group's
+anchor is the median of the parameter unit's registers, which lie west of
+the record register. The item stays open in signoff/pending. The
+saturation revision, which may add cells, buffers these nets in its repair
+(33 buffers).
+
+A later base release would place a spare group beside the record register
+and the held event registers, with a few more buffers, so that such a
+change keeps its wires short.
+
+5 Not done
+==========
+
+- No route with Metal5 was tried, since the grid's layers are held.
+- The extra DRC rules were not run on the 1.2 GDS; its front-end layers
+  are those of 1.1 by the mask report, and the extra rules on the 1.1 base
+  GDS are recorded in runs/drc_extra.rst.
