@@ -14,8 +14,10 @@ Each finding was worked through as a concrete case and is kept only where
 the case fails. The table gives the failing case, its severity, the fix in
 the specification or the reason for none, and the test or run that covers
 it. Rows R1 to R12 come from the first review of the plan, rows S1 to S5
-from a second one, and row E1 from a review of the saturation revision's
-RTL change.
+from a second one, row E1 from a review of the saturation revision's
+RTL change, and rows M1 to M5 from a review of the small-image change of
+release 1.2, which worked concrete images and schedules against the
+specification and the change's plan alone.
 
 2 Findings
 ==========
@@ -186,3 +188,53 @@ testbench runs (tb/, ``+test=NAME``), the reference model checks
      - bench runs ``saturation`` and ``stream`` seed 3 of the revision,
        which check bits 37:27 in every record against the bench's own
        count; ``make eco-bench-on-base``
+   * - M1
+     - The plan's gates, a 9-input NOR of npix_held[10:2], give the flag
+       for npix = 3 as well (a three-pixel image leaves with bits 17:16 =
+       11 and bit 42 = 1), against the definition of 0, 1 or 2.
+     - High
+     - The delta states npix < 3 over all eleven bits (eco/small/
+       ipe_small_delta.sv); its first mapping had the fault and was
+       replaced before any layout was kept.
+     - ``make metal-equivalence`` (release 1.2 netlist against the patched
+       RTL); images ``small_three_pixels`` and ``small_corner_three``
+       (npix 3, flag clear) in the revision's ``images`` run
+   * - M2
+     - The spares that the change takes, and whether the saturation
+       revision competes for the same group, were not stated.
+     - Medium
+     - The change takes 12 of the parameters group's 26 logic spares
+       (runs/metal_change_1_2.rst); the saturation revision adds its own
+       cells and uses no spare. The change's long wires to that group
+       break the design's load limit, which stays open.
+     - frozen and goals checks of signoff/ipe_metal.toml (0 cells added,
+       removed, moved or resized); the final stage's spare check with the
+       used spares listed
+   * - M3
+     - The documents do not state how the 256-bit record maps onto the
+       shift register, so a flag wired into word 3 bit 42 (seeds bit 10)
+       could not be told from one in word 0.
+     - Low
+     - The change targets record_words[42], which word 0 bit 42 leaves
+       from first, and words 1 to 3 keep their bit 42.
+     - record checker of the revision compares whole records against the
+       model, including the seeds field of word 3 and cog_x bit 10 of
+       word 1
+   * - M4
+     - Section 7 still called bits 47:42 reserved and zero, and nothing
+       said that release 1.1 sends 0 in bit 42.
+     - Medium
+     - The record table, section 6.3 and the interface give bit 42 and its
+       rule; section 13 says that 1.1 sends 0.
+     - record checker's rule check (bit 42 against the same record's
+       bits 26:16) in every run of the revision; ``make metal-model``
+   * - M5
+     - The reason given (fewer than three pixels define no ellipse) does
+       not match the rule, which counts accepted pixels with charge 0
+       too: a three-pixel image with one charged pixel has no ellipse and
+       a clear flag.
+     - Low
+     - The specification states that the flag follows npix alone, for
+       every class, and that a trigger that wants every image without an
+       ellipse also tests bits 38 and 39.
+     - image ``small_corner_three`` (npix 3, no spread, flag clear)

@@ -28,11 +28,13 @@ supply straps, which cross the block's TopMetal1 supply stripes.
 2.1 Revisions
 -------------
 
-The block is handed off in two revisions with one outline and one pin
-placement. The base revision is the routed database of the main flow. The
-saturation revision (Halfmoon-IPE partition specification, section 12) is
-an ECO of that database, with the outline, pins, macros, clock tree and
-supply grid of the base. Each revision's views are written from its own
+The block is handed off in three revisions with one outline and one pin
+placement. The base revision (release 1.1) is the routed database of the
+main flow. Release 1.2 (Halfmoon-IPE partition specification, section 13)
+is a change of that database in metal alone, with the small-image flag in
+record word 0 bit 42. The saturation revision (specification, section 12)
+is an ECO of release 1.2's database, with the outline, pins, macros, clock
+tree and supply grid of the base, and carries the flag too. Each revision's views are written from its own
 final database by make, as listed below, and none of them is kept in the
 repository.
 
@@ -43,10 +45,14 @@ repository.
      - Final database
      - Make target
      - Views
-   * - base
+   * - base (1.1)
      - build/ipe/13_final
      - ``make views``
      - build/handoff/base/
+   * - release 1.2
+     - build/metal/final
+     - ``make views REVISION=metal`` (or ``make views-metal``)
+     - build/handoff/metal/
    * - saturation
      - build/eco/5_final
      - ``make views REVISION=eco`` (or ``make views-eco``)
@@ -54,7 +60,7 @@ repository.
 
 Every view of a revision is written again when the content of its database
 changes. ``make views`` ends with the checks of section 2.5, which ``make
-check-views`` (with ``REVISION=eco`` for the saturation revision) runs
+check-views`` (with ``REVISION=metal`` or ``REVISION=eco``) runs
 alone on the views as they stand. ``make clock-report`` and ``make
 check-pins`` take ``REVISION`` in the same way.
 
@@ -216,15 +222,23 @@ signoff`` of commit 9651aff), which writes and checks the views of each.
 2.6 Differences between the revisions
 -------------------------------------
 
-The two revisions share the outline, pins, macros, supply grid and clock
-tree. The saturation revision adds 234 cells (164 logic cells, 19 scan
-flip-flops on existing clock leaves and 51 buffers), moves, resizes or
-removes none of the base's cells, and routes 810 nets anew. It uses none
-of the spare cells of section 9. Its function
-differs only for pixels with a sample at +2,047 and in record word 0 bits
-37:27 (Halfmoon-IPE interface, section 4). Its views are those of its own
-database, and its scan chains are longer by the added flip-flops
-(section 8).
+The three revisions share the outline, pins, macros, supply grid and clock
+tree. Release 1.2 adds, removes, moves and resizes no cell. It joins 12
+spare cells of the parameters group (section 9) into the function, routes
+34 nets anew on Metal1 to Metal4, and changes the masks of Metal1 to
+Metal4 and Via1 to Via3 only (``make mask-report``). Its function differs
+from 1.1 only in record word 0 bit 42 (``small``), which is 1 when npix
+(bits 26:16) is 0, 1 or 2 (Halfmoon-IPE interface, section 4). Release 1.1
+sends 0 in that bit, so a trigger that drops records on it drops none from
+1.1.
+
+The saturation revision adds 263 cells to release 1.2 (the 183 cells of
+its logic, 19 of them scan flip-flops on existing clock leaves, and 80
+buffers, 33 of them on release 1.2's long nets), moves, resizes or removes
+none, and routes 765 nets anew. Its function differs from release 1.2 only
+for pixels with a sample at +2,047 and in record word 0 bits 37:27. Its
+views are those of its own database, and its scan chains are longer by the
+added flip-flops (section 8).
 
 .. list-table:: How each revision is built
    :header-rows: 1
@@ -236,11 +250,17 @@ database, and its scan chains are longer by the added flip-flops
      - ``make gds``: synthesis, floorplan, scan, grid, placement, clock
        tree, routing, routed repair, fill, GDS
      - signoff/ipe.toml
+   * - release 1.2
+     - ``make metal``: the base's final database, then the stages of
+       flow/metal.mk with the patches of eco/small, and an equivalence
+       proof of its final netlist against the patched RTL
+     - signoff/ipe_metal.toml, with the base layers, clock tree, pins and
+       the grid's layers of the base frozen
    * - saturation
-     - ``make eco``: the base's final database, then the ECO stages of
-       flow/eco.mk with the patches of eco/, and an equivalence proof of
-       its final netlist against the patched RTL
-     - signoff/ipe_eco.toml, with the base's final DEF frozen
+     - ``make eco``: release 1.2's final database, then the ECO stages of
+       flow/eco.mk with the patches of eco/small and eco/, and an
+       equivalence proof of its final netlist against the patched RTL
+     - signoff/ipe_eco.toml, with release 1.2's final DEF frozen
 
 The saturation revision's equivalence proof is the verdict of ``make
 eco-equivalence``, kept in tools/logs/eco_equivalence.txt for run full-7.
@@ -622,8 +642,18 @@ lengths and order. Every clock leaf of the base keeps at least one free
 load under the kit's fanout limit of 8, 2,263 free loads in all, for a
 register that a change adds or moves to another leaf.
 
-The saturation revision of release 1.1 uses no spare: it is built by its
-own ECO with new cells, as in release 1.0, and leaves every spare in place.
+Release 1.2 uses 12 of the parameters group's 26 logic spares (five NOR2,
+two NAND2, two A21OI, one AND2, one OR2 and one inverter) and no spare
+flip-flop; every other group is untouched. The group stands 326 um from
+the record register and about 440 um from the held event registers, so
+the change's inputs are long wires on weak drivers, and eleven of them
+break the design's 64 fF load limit (119 fF worst). A change in metal can
+add no buffer, so this stays open for release 1.2; the saturation
+revision, which may add cells, buffers those nets. A later base release
+would place a spare group beside the record register.
+
+The saturation revision uses no spare: it is built by its own ECO with new
+cells, as in release 1.0, and leaves every other spare in place.
 
 10 Limits of the block's checks
 ===============================

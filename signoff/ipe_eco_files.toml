@@ -17,8 +17,10 @@ gds   = "build/eco/5_final.gds"
 # ---------------------------------------------------------------------------
 # Frozen base
 # ---------------------------------------------------------------------------
+# The revision starts from release 1.2, the base with the small-image
+# change in metal.
 [frozen]
-start  = "build/ipe/13_final.def"
+start  = "build/metal/final.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["saturated_count*", "u_smp_b*.full_scale*", "u_window_sum.*_saturated*", "u_neighbor_sum.own_saturated*"]
 reason = "the revision's 19 new registers, which the specification lets join the existing clock-tree leaf nets; each joins a leaf with a load left under the kit's fanout limit of 8, and no tree cell is added, moved or resized"
