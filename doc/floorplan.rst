@@ -419,3 +419,47 @@ leaf at all lay within 50 um of the unread read pins, so the saturation
 revision's four full-scale flags joined leaves 243 to 288 um away. On the
 1.1 base they join the leaves of the spare flops of groups sample_w0 and
 sample_w2, 78 to 93 um away (run record runs/spare_cells.rst).
+
+8.5 Use in release 1.2
+----------------------
+
+Release 1.2, the small-image flag (specification, section 13), is the
+first change built on the spares. Its 11 delta cells took 12 spares of the
+parameters group, since one of five NOR2 gates was built from an OR2 and
+an inverter; the other ten groups are untouched. The table lists what the
+group had and has left.
+
+.. list-table:: Parameters group in release 1.2
+   :header-rows: 1
+
+   * - Cell
+     - In the group
+     - Used
+   * - sg13g2_nor2_1
+     - 4
+     - 4
+   * - sg13g2_nand2_1
+     - 4
+     - 2
+   * - sg13g2_a21oi_1
+     - 2
+     - 2
+   * - sg13g2_and2_1, sg13g2_or2_1
+     - 2 each
+     - 1 each
+   * - sg13g2_inv_1
+     - 4
+     - 2
+   * - sg13g2_xor2_1, sg13g2_mux2_1, sg13g2_o21ai_1, sg13g2_buf_2
+     - 2 each
+     - 0
+   * - sg13g2_sdfrbpq_1
+     - 4
+     - 0
+
+The group's anchor, the median of the parameter unit's registers, lies
+326 um from the record register and about 440 um from the held event
+registers, so the change's inputs are long wires on weak drivers and
+eleven of them break the design's 64 fF load limit (runs/
+metal_change_1_2.rst). A later base release would anchor a group at the
+record register and the event registers, and give each group more buffers.

@@ -151,3 +151,31 @@ latch-up group, 276 minutes on 1.0, seems slowed in the same
 proportion, which would put it near seven hours, more than a session
 leaves before its results must land. LU.c and LU.c1 therefore stay
 unchecked on the 1.1 GDS of both revisions.
+
+4 Third run on the 1.1 base (drc-extra-6)
+=========================================
+
+Release 1.2 keeps the front-end and grid layers of 1.1 (``make
+mask-report``: only Metal1 to Metal4 and Via1 to Via3 change), so one run
+on the 1.1 base GDS covers both. Run drc-extra-6 (``signoff run
+signoff/ipe_drc_extra.toml --only drc -j 4``, GDS streamed from the DEF of
+full-7, commit 749f8ff) started at the beginning of a session. Layout and
+release runs went beside it on the other cores.
+
+.. list-table:: Extra rule groups, drc-extra-6
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - main rules (front, back, wells)
+     - 0 markers
+   * - extra 0 (front-end rules)
+     - 0 markers, 219 minutes
+   * - extra 1, 2, 3, 5
+     - 0 markers, 12 to 30 minutes
+   * - extra 4 (LU.c, LU.c1)
+     - not finished when stopped (section below)
+
+The latch-up group started at 13:08 and was stopped unfinished when the
+session's results had to land, after about five and a half hours. LU.c and
+LU.c1 stay unchecked on the 1.1 GDS, and so on release 1.2's.

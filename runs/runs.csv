@@ -51,3 +51,14 @@ ci-11,2026-12-23,2e1800b,make ci from a clean clone with an empty home: 10 passe
 drc-extra-4,2026-12-23,fba3860 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3) second run: 0 markers in every finished group; extra 0 in 240 minutes; LU.c and LU.c1 unfinished after 356 minutes,,,,,,,,,runs/drc_extra.rst
 drc-extra-5,2026-12-23,fba3860 (same DEF as full-7),DRC with the kit's extra rules on the 1.1 saturation revision (patience 3) second run: 0 markers in every finished group; extra 0 in 235 minutes; LU.c and LU.c1 unfinished after 356 minutes,,,,,,,,,runs/drc_extra.rst
 ci-12,2026-12-23,b3b7a9f,make ci from a clean clone with an empty home: 10 passed in 10 min 31 s,,,,,,,,,runs/release_1_1.rst
+so-metal-1,2026-12-23,75687d8,sign-off of release 1.2 (--only logic timing layout decks): frozen base layers and grid pass; 0 cells added; 34 nets rerouted; capacitance 12 pins over (119.2 fF worst); all else pass,+0.451,,+0.116,,0,,,,runs/metal_change_1_2.rst
+metal-spacing-1,2026-12-23,75687d8 (trial scripts),release 1.2 route with three times the spacing on Metal3 and Metal4: npix_held outputs 54 to 91 fF at nominal extraction; not kept,,,,,,,,,runs/metal_change_1_2.rst
+cts-nospare-2,2026-12-23,clone of main with an uncommitted spare-stage switch,1.1 flow through the tree without the spare stage: mean register arrival 3.613 ns (1.1: 4.375; 1.0: 3.548),,,,,,,,,runs/clock_tree_1_1.rst
+eco-negative-6,2026-12-23,7603a4b,negative proof on the saturation revision (gate _25984_ near hrdata): not equivalent in 72 s; unchanged netlist equivalent in 23 s,,,,,,,,,doc/verification.rst
+eco-negative-7,2026-12-23,7603a4b,negative proof on release 1.2: not equivalent in 138 s; unchanged equivalent in 29 s,,,,,,,,,doc/verification.rst
+eco-negative-8,2026-12-23,7603a4b,negative proof on the 1.1 base: not equivalent in 103 s; unchanged equivalent in 16 s,,,,,,,,,doc/verification.rst
+mut-own-1,2026-12-23,working tree of 2ce6e43,mutants with the own testbench alone (default draw): 28 of 30 and 16 of 20; pass,,,,,,,,,doc/verification.rst
+mut-own-2,2026-12-23,working tree of 2ce6e43,mutants with the own testbench alone (--seed 1): 24 of 30 and 15 of 20; below the bar,,,,,,,,,doc/verification.rst
+mut-own-3,2026-12-23,working tree of 2ce6e43,mutants with the own testbench alone (--seed 3): 25 of 30 and 19 of 20; below the bar,,,,,,,,,doc/verification.rst
+drc-extra-6,2026-12-23,749f8ff (DEF of full-7),DRC with the kit's extra rules on the 1.1 base: 0 markers in every finished group; extra 0 in 219 minutes; LU.c and LU.c1 stopped unfinished,,,,,,,,,runs/drc_extra.rst
+full-8,2026-12-23,4bd4527,make signoff SIGNOFF_ARGS=--record (three configurations side by side): ipe SIGNOFF PASS (28); ipe_metal SIGNOFF OPEN (28 passed; electrical open); ipe_eco stopped by lack of memory; own checks pass,+0.452,,+0.116,,0,,,,README.md
