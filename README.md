@@ -16,125 +16,126 @@ full-7, commit 9651aff): three columns of sample and line-buffer macros,
 one for each sample word, the pixel table at the bottom of the third column
 and the logic in the channels and the east region.
 
-The block ships in two revisions with one outline and one pin placement.
-The base revision is built by the main flow. The saturation revision
-clamps and counts pixels with a full-scale sample (specification,
-section 12), and is built as an ECO on the base's routed database from the
-patches in eco/. From release 1.1 the base layers also hold 11 groups of
-spare cells beside the units and a free load on every clock leaf, for a
-later fix in the metal layers alone (doc/floorplan.rst, section 8).
+The block ships in three revisions with one outline and one pin placement.
+The base revision (release 1.1) is built by the main flow. Release 1.2 adds
+the small-image flag in record word 0 bit 42 (specification, section 13)
+by a change of the metal layers alone on the 1.1 base's routed database,
+with 12 of the spare cells that the base layers hold beside the units
+(doc/floorplan.rst, section 8). The saturation revision clamps and counts
+pixels with a full-scale sample (specification, section 12), and is built
+as an ECO on release 1.2's routed database from the patches in eco/small
+and eco/, so it carries the flag too.
 
 ## Status
 
-Release 1.1 is signed off. One `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of commit 9651aff (run full-7, eight threads, empty home)
-gave SIGNOFF PASS for signoff/ipe.toml with 28 checks passed and for
-signoff/ipe_eco.toml with 29, none open, and every one of the project's own
-checks passed on both revisions: clock report, pin check, views and their
-check, scan flush through all eight chains, four-state reset run, the
-revision's equivalence proof, its runs on the base RTL (which must fail),
-the pixel-table tests, the crossing proof, whose delivery task took 129 s,
-and the proof's mutant, which must fail. runs/signoff.csv holds the figures
-that the run recorded, and runs/release_1_1.rst the run's verdict lines.
-The later commits change documents, run records, log excerpts and
-signoff/pending, which no longer lists the delivery task and lists the
-open items below that have figures (the latch-up rules and the negative
-equivalence check), and add
-one option to the equivalence job (`EQ_START`, tools/README.rst), whose
-default writes the job file of full-7 unchanged (compared line by line
-with full-7's job, which differs only in its thread count). `make ci` passed from clean clones with an empty home
-on commits 53c0b7d (run ci-7, 9 min 42 s), 1712d4e (run ci-8, 10 min
-6 s), 98db029 (run ci-9, 10 min 10 s), 0192f5e (run ci-10, 12 min
-22 s), 2e1800b (run ci-11, 9 min 33 s) and b3b7a9f (run ci-12, 10 min
-31 s).
+Release 1.2 is built and checked, and not signed off: two items stay open
+(below). The figures come from run full-8, `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit 4bd4527 with an empty
+home, which runs the three configurations side by side, and from run
+full-8-eco, the saturation revision's run again alone with `--record` on
+commit dc53bf5, since full-8's run of it was stopped by the machine running
+out of memory with three runs and the extra DRC side by side. The
+sign-off command refuses `--release` together with `--record` (a release
+compares its figures with the record, which another run must write), so
+the release bars ran as their own runs afterwards (section Releases).
 
-The signed-off DRC runs the kit's main rules, and leaves the kit's extra
-rules out as the command provides for IHP blocks of over 10,000 cells,
-since their slowest groups take hours. The extra rules were run apart on
-each revision's final GDS with three times the time-out (`signoff run
-signoff/ipe_drc_extra.toml --only drc` and the same with
-signoff/ipe_eco_drc_extra.toml), on GDS streamed from the same DEF as
-full-7's (the files differ only in their date records): runs drc-extra-2
-(base) and drc-extra-3 (saturation revision), runs/drc_extra.rst. Every
-group that finished found no marker, the 179 front-end rules included. The
-latch-up rules LU.c and LU.c1 had not finished on either GDS after 299 and
-280 minutes, when the runs were stopped for the release. Second runs
-drc-extra-4 and drc-extra-5, with a core each and no load beyond the core
-count, again found no marker in any finished group (the front-end group in
-240 and 235 minutes against 155 on 1.0), and the latch-up group had still
-not finished after 356 minutes when they were stopped so that their record
-could land. No run gave a verdict, and those two rules are not checked on
-the 1.1 GDS. On the 1.0 base GDS they passed in 276 minutes.
+- signoff/ipe.toml, the 1.1 base layers that every revision starts from:
+  SIGNOFF PASS, 28 checks passed (full-8).
+- signoff/ipe_metal.toml, release 1.2: SIGNOFF OPEN, 28 checks passed and
+  electrical open: the design's 64 fF load limit is broken at 12 pins
+  (119.2 fF worst, u_parameters.npix_held[5] at the slow corner). Frozen
+  base layers, clock tree, ports, pins, pin order, outline and the grid's
+  layers (Metal5, TopMetal1, Via4, TopVia1) pass; 0 cells added, removed,
+  moved or resized; 34 nets routed anew.
+- signoff/ipe_eco.toml, the saturation revision on release 1.2: SIGNOFF
+  OPEN, 28 checks passed and goals open: 263 cells added against 250
+  (full-8-eco). Frozen against release 1.2, electrical, mutants (with the
+  design's own bench), equivalence and the rest pass.
+
+The project's own checks passed in full-8 on all three revisions: clock
+report, pin check, views and their check, scan flush through all eight
+chains (release 1.2's used spares are logic cells only, so no chain
+changed), four-state reset run, the equivalence proofs of release 1.2
+(19 s) and the saturation revision (15 s) against their patched RTL, the
+proofs that must find a swapped gate near the AHB read data on both (not
+equivalent), the mask report (7 changed masks, Metal1 to Metal4 and Via1
+to Via3, no front-end or held layer) and its fault (a moved cell fails
+it), the small-image model check (78 cases) and its runs on the 1.1 RTL
+and netlist, which must fail at bit 42, the saturation runs on the base
+RTL, the pixel-table tests, the crossing proof (safety, delivery in 78 s,
+cover) and its mutant. runs/signoff.csv holds the recorded figures.
 
 Open items and known weaknesses:
 
+- Release 1.2 breaks the design's 64 fF load limit at the eleven npix_held
+  register outputs and one inverter (119 fF worst). The parameters spare
+  group, the nearest, lies 326 um from the record register and about
+  440 um from those registers, and a change in metal can add no buffer. A
+  route with triple spacing on Metal3 and Metal4 left 54 to 91 fF at
+  nominal extraction (run metal-spacing-1). The saturation revision
+  buffers those nets; a later base release would place a spare group by
+  the record register (runs/metal_change_1_2.rst).
+- The saturation revision adds 263 cells against the goal of 250: 33 of
+  them are the buffers on release 1.2's long nets; without them it adds
+  230.
 - The kit's latch-up rules LU.c and LU.c1 have not been checked on the 1.1
-  GDS of either revision (above): unfinished after 356 minutes on one core
-  each, longer than a working session leaves for the run.
-- `make eco-equivalence-negative` must see the revision's equivalence proof
-  end as not equivalent on a netlist with one added gate swapped. On both
-  gates tried it ended undecided: from reset (2,478 s and 2,182 s, runs
-  eco-negative-1 and -2, commit cefa2ac), with the core's registers
-  starting alike in any state (1,195 and 1,259 s, eco-negative-3) and with
-  no reset (642 and 612 s, eco-negative-4), both on commit a37a331. The checker names the swapped gate's
-  register each time but finds no run to a difference, since the added
-  logic acts only in a sweep over 3,000 cycles after reset; the unchanged
-  netlist passes each of these starts in about 30 s. The target fails and
-  is not part of `make signoff` (doc/verification.rst, section 9.6).
-- The clock tree of the 1.1 base came out about 1 ns later at the slow
-  corner than in 1.0 (mean register arrival 4.37 ns in full-7, commit
-  9651aff, against 3.39 ns in full-5), after the channel A spare groups
-  moved beside the unread read pins. Port skew rose from 0.394 to 0.424 ns
-  and stays within 0.5 ns. The tree's first
-  fork lies about 500 um further south-west than in 1.0 and its trunk bends
-  there with small inverters; why the tree builder chose that was not
-  found; without the spare flops on the clock the tree stage gives
-  4.29 ns (run cts-nospare-1, commit 6c78a8c), so they are not the cause
-  (runs/spare_cells.rst, section 2).
-- No metal-only change has been made with the spares yet, so the procedure
-  of doc/floorplan.rst, section 8.3 is written but not exercised.
-- The gate-window bench counts for the mutation check as an extra bench,
-  which the sign-off command does not count at a release; by the design's
-  own bench alone, the draws of seeds 1 and 3 stay below the 85% bar
-  (doc/verification.rst, section 7).
-- The saturation revision's whole sign-off runs its mutants without the
-  gate-window bench. signoff/ipe_eco_gates.toml adds it and is run apart:
-  the default draw and seeds 1 and 3 then pass (29 of 30 and 17 of 20;
-  26 and 15; 27 and 20; runs mutants-eco-gates-1, -s1 and -s3 on commit
-  2e1800b's configuration), with the base draws' survivors
-  (doc/verification.rst, section 9.5; runs/after_release_1_1.rst).
+  GDS, whose front-end layers release 1.2 keeps (mask report). Run
+  drc-extra-6 on the 1.1 base GDS found no marker in every other group
+  (the front-end group in 219 minutes); the latch-up group was stopped
+  unfinished after 291 minutes to land this release (runs/drc_extra.rst). On the 1.0 base
+  GDS they passed in 276 minutes.
+- The equivalence proof has not been seen to end not equivalent on a
+  swapped gate in the saturation revision's added logic, which acts only
+  in a sweep over 3,000 cycles after reset: it ended undecided in every
+  start tried (runs eco-negative-1 to -4). It does end not equivalent on a
+  gate near the AHB read data in each revision (eco-negative-6 to -8,
+  doc/verification.rst, section 9.6).
+- With the design's own testbench alone, the mutant draws of seeds 1 and 3
+  stay below the 85% bar (24 and 25 of 30, runs mut-own-2 and -3); no
+  survivor can be seen at the ports. The default draw passes (28 of 30,
+  16 of 20). The clock gate bench, which kills the held-open gate
+  mutants, reaches inside the design and so runs outside sign-off (`make
+  gate-bench`, in CI).
+- The 1.1 clock tree is about 0.8 ns later than 1.0's on the final
+  layouts. Without the spare stage it returns to 1.0's (3.613 against
+  3.548 ns at the tree stage, run cts-nospare-2); the spare cells act by
+  standing in the rows while the tree is built, and no single group is the
+  cause (runs/clock_tree_1_1.rst). Port skew is 0.423 ns, within 0.5 ns.
+  The base layers are frozen, so nothing changes in this release. The runs
+  used a make switch for the spare stage that is not committed, since it
+  would rebuild the frozen base's stages.
 
-The RTL has not changed since commit 40ec72a, and the saturation revision
-changes it only through eco/rtl.patch. The outline is a core of
+The RTL has not changed since commit 40ec72a; release 1.2 changes it only
+through eco/small/rtl.patch and the saturation revision through
+eco/rtl.patch as well. The outline is a core of
 3,130.56 x 1,568.70 um inside a die of 3,150.72 x 1,591.38 um.
 
 ## Targets
 
-The figures are those of run full-7 (commit 9651aff) unless the row names
-another run; the crossing proof's runs formal-1 to formal-4 ran on the
-task of commit c36e8cf, and the extra DRC runs on the full-7 layouts. Slack is the worst over both modes, with extracted parasitics
-and 5% OCV.
+The figures come from run full-8 (commit 4bd4527) for the 1.1 base and release 1.2 and from run full-8-eco (commit dc53bf5) for the saturation revision, each read from the sign-off report.
 
-| Target | Specification | Base revision | Saturation revision | State |
-|---|---|---|---|---|
-| Setup, slow corner | 106 MHz (9.433 ns), 0.30 ns uncertainty | +0.452 ns | +0.450 ns | met |
-| Setup, typical and fast corners | as above | +2.216 ns, +3.154 ns | +2.214 ns, +3.153 ns | met |
-| Hold, slow, typical, fast corners | 0.05 ns uncertainty | +0.366, +0.208, +0.116 ns | +0.366, +0.208, +0.116 ns | met |
-| Port budgets | west 4.2 ns in, east 3.8 ns out, AHB 9.0 ns each way | every port path met; worst output setup +1.197 ns (slow), output hold +0.150 ns (fast) | every port path met; worst output setup +1.190 ns (slow), output hold +0.150 ns (fast) | met |
-| Port skew | 0.5 ns (clk), 0.6 ns (hclk) | 0.424 ns, 0.007 ns | 0.424 ns, 0.007 ns | met |
-| SRAM clock lead | about 1.0 ns slow, at least 0.35 ns fast | 0.89 to 1.21 ns slow, 0.38 to 0.51 ns fast (`make clock-report`) | 0.89 to 1.21 ns slow, 0.38 to 0.51 ns fast | met |
-| Static IR drop | 2% a rail | VDD 0.032%, VSS 0.025% at 53.2 mW | VDD 0.032%, VSS 0.025% at 53.3 mW | met |
-| DRC, main rules | no marker, no waiver | 0 markers (590 rules) | 0 markers (590 rules) | met |
-| DRC, extra rules | no marker | not in the whole runs; runs drc-extra-2 and -4: 0 markers in every group that finished; LU.c and LU.c1 not finished after 299 and 356 minutes | not in the whole runs; runs drc-extra-3 and -5: 0 markers in every group that finished; LU.c and LU.c1 not finished after 280 and 356 minutes | open (latch-up rules) |
-| LVS | clean | 0 opens, 0 shorts, 574,195 instances | 0 opens, 0 shorts, 573,567 instances | met |
-| Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
-| Cells | about 31,000 | 31,645 at the sign-off's synthesis, 6,897 flops | 234 added, 0 moved (at most 250 and 400) | met |
-| Spare cells (not in the cell count) | room for a fix of about 20 gates and 4 flops in any unit | 11 groups: 330 spares (286 logic cells, 44 scan flops) and 88 tie cells, 6,027 um2 | the same, none used | met |
-| Clock-leaf room | free loads for added or moved flops | every leaf at most 7 loads under the fanout limit of 8; 2,263 free loads | the same, less the 19 loads that the revision's flops take | met |
-| Macros | 13 | 13 | 13 | met |
-| Outline | 2:1, 53% of the core at RTL freeze | die 3,150.72 x 1,591.38 um, core 3,130.56 x 1,568.70 um; 53.0% at synthesis, 58.6% placed | same, frozen | met |
-| Layers | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | routing check passes | routing check passes | met |
-| Crossing proof | safety, delivery, cover | all three pass; delivery in 129 s (full-7) and 53 to 69 s in runs formal-1 to formal-4; fails on a dropped acknowledge (`make formal-mutant`) | same crossing RTL | met |
+| Target | Specification | 1.1 base | Release 1.2 | Saturation revision on 1.2 | State |
+|---|---|---|---|---|---|
+| Setup, slow corner | 106 MHz (9.433 ns), 0.30 ns uncertainty | +0.452 ns | +0.451 ns | +0.448 ns | met |
+| Setup, typical corner | as above | +2.216 ns | +2.216 ns | +2.214 ns | met |
+| Setup, fast corner | as above | +3.154 ns | +3.154 ns | +3.153 ns | met |
+| Hold, fast corner | 0.05 ns uncertainty | +0.116 ns | +0.116 ns | +0.116 ns | met |
+| Port skew | 0.5 ns (clk) | 0.424 ns | 0.423 ns | 0.421 ns | met |
+| Static IR drop | 2% a rail | 0.031% | 0.031% | 0.031% | met |
+| Power (workload) | reported | 53.2 mW | 53.2 mW | 53.3 mW | reported |
+| DRC, main rules | no marker, no waiver | 0 markers | 0 markers | 0 markers | met |
+| Load limit | 64 fF a driver (design SDC) | met | 12 pins over, 119.2 fF worst | met (release 1.2's long nets buffered) | open on 1.2 |
+| LVS | clean | clean | clean | clean | met |
+| DRC, extra rules | no marker | every group but the latch-up rules 0 markers (drc-extra-6); LU.c and LU.c1 unfinished | front-end layers of 1.1 (mask report) | not run | open (latch-up rules) |
+| Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
+| Cells | about 31,000; a change in metal adds none; the saturation revision at most 250 added and 400 moved | 31,645 at synthesis, 6,897 flops | 0 added, removed, moved or resized; 12 spares used | 263 added, 0 moved | open on the saturation revision |
+| Nets routed anew | reported | | 34 (31 connected by the change, 3 that lay over used spare pins) | 772 against release 1.2 | reported |
+| Masks changed | metal and vias below Metal5 only | | Metal1 to Metal4, Via1 to Via3 (`make mask-report`) | | met |
+| Spare cells (not in the cell count) | room for a fix of about 20 gates and 4 flops in any unit | 11 groups: 330 spares (286 logic cells, 44 scan flops), 88 tie cells, 6,027 um2 | 12 logic spares of the parameters group used, 318 left | none more used | met |
+| Clock-leaf room | free loads for added or moved flops | 2,263 free loads | the same | less the 19 loads that the revision's flops take | met |
+| Macros, outline | 13; 2:1 | 13; die 3,150.72 x 1,591.38 um, core 3,130.56 x 1,568.70 um | same, frozen | same, frozen | met |
+| Crossing proof | safety, delivery, cover | all three pass (delivery 78 s in full-8); fails on a dropped acknowledge | same crossing RTL | same crossing RTL | met |
+| Equivalence to the patched RTL | proved | | EQUIVALENT in 19 s (full-8) | EQUIVALENT in 15 s (full-8) | met |
 
 ## Tests
 
@@ -161,17 +162,22 @@ The test command is `make ci`. It runs:
   formal-mutant`), which passes only when the delivery task fails on a
   core that never acknowledges.
 
-Outside CI, `make signoff` builds both revisions from synthesis to GDS, runs
-the whole sign-off on each, and then the project's own checks on each final
-layout: `make clock-report` (insertion delay, skew and SRAM clock lead at
-each corner), `make check-pins`, `make views` and `make check-views`, the
-scan flush and the four-state reset run on each final netlist, the
-revision's equivalence proof (`make eco-equivalence`), its saturation runs
-on the base RTL, which must fail (`make eco-bench-on-base`), the pixel-table
-tests, and the crossing proof (`make formal`) and its mutant. The final
-stage of each layout fails unless every spare cell stands fixed and tied.
-`make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv. `make
-eco-equivalence-negative` is run apart (see Status).
+Outside CI, `make signoff` builds the three revisions from synthesis to GDS,
+runs the whole sign-off on each, side by side, and then the project's own
+checks on each final layout: `make clock-report` (insertion delay, skew and
+SRAM clock lead at each corner), `make check-pins`, `make views` and `make
+check-views`, the scan flush and the four-state reset run on each final
+netlist, each change's equivalence proof (`make metal-equivalence`, `make
+eco-equivalence`) and the proof that must find a swapped gate (`make
+equivalence-negative`), the mask report and its fault, the small-image and
+saturation runs on the 1.1 RTL, which must fail, the pixel-table tests, and
+the crossing proof (`make formal`) and its mutant. The final stage of each
+layout fails unless every spare cell stands fixed and tied, or is listed
+as used. `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv;
+the release bars (`signoff run CONFIG --release`) run apart, since the
+command refuses them together with `--record`. Three runs side by side
+need about 35 GB of memory; on this machine a fourth heavy job beside them
+ran it out.
 
 ## Hand-off
 
@@ -184,14 +190,16 @@ checks that were not run.
 
 ## Releases
 
-Each release ships both revisions as make builds them from its commit: the
-base revision is the default, and the saturation revision is the base's
-routed database with the ECO of eco/ applied, for use once the saturation
+Each release ships its revisions as make builds them from its commit: the
+base revision is the default, release 1.2 is the base's routed database
+changed in metal by eco/small, and the saturation revision is release
+1.2's database with the ECO of eco/ applied, for use once the saturation
 rule is approved.
 
 | Version | Commit | Signed off by | Changes |
 |---|---|---|---|
 | 1.0 | 9215a6a | run full-5 (`make signoff` of commit fbe6479), confirmed by full-6 (commit 95ee54f) | first release of both revisions; the extra DRC rules were run on the base GDS only, and the crossing proof's delivery task ended undecided in full-6 |
+| 1.2 | not released: built and checked at 4bd4527 and dc53bf5 (runs full-8, full-8-eco, release-ipe-1) | signoff/ipe.toml SIGNOFF PASS; signoff/ipe_metal.toml and signoff/ipe_eco.toml OPEN (load limit; 263 cells) | small-image flag in record word 0 bit 42 by a change in metal with 12 spares (7 masks: Metal1 to Metal4, Via1 to Via3); saturation revision rebuilt on it; clock gate bench outside sign-off; proofs that must fail near hrdata; mask report |
 | 1.1 | 9651aff; later commits change documents, run records, an equivalence-job option whose default job is unchanged, an analysis script and a separate mutant configuration, not the build or the signed-off configurations | run full-7 (`make signoff SIGNOFF_ARGS=--record` of commit 9651aff) | spare-cell groups and clock-leaf room in the base; the saturation revision rebuilt on it (234 cells added, 0 moved, flags 78 to 93 um from their leaves); delivery task of the crossing proof restructured; gate-window bench; extra DRC rules on both GDS (runs drc-extra-2 to -5), the latch-up rules unfinished |
 
 ## Tools
@@ -207,7 +215,7 @@ Python 3. Only SIGNOFF PASS counts as signed off.
 |---|---|
 | doc/ | specification, interface, design review, floorplan, verification, integration notes |
 | rtl/ | SystemVerilog RTL, one module per file; rtl/files.f lists them |
-| eco/ | the saturation revision: RTL and bench patches, its added logic and hook table |
+| eco/ | the saturation revision (RTL and bench patches, its added logic and hook table) and, in eco/small, release 1.2's patches, delta and hooks |
 | model/ | bit-exact reference model and case generator |
 | tb/ | top-level testbench |
 | tests/ | generated cases, model checks, unit tests, formal proof, own checks |
