@@ -176,6 +176,7 @@ release runs went beside it on the other cores.
    * - extra 4 (LU.c, LU.c1)
      - not finished when stopped (section below)
 
-The latch-up group started at 13:08 and was stopped unfinished when the
-session's results had to land, after about five and a half hours. LU.c and
-LU.c1 stay unchecked on the 1.1 GDS, and so on release 1.2's.
+The latch-up group started at 13:08 and was stopped unfinished at 17:59,
+after 291 minutes, to free memory for the release's sign-off runs before
+the session's results had to land; it would have needed about seven hours.
+LU.c and LU.c1 stay unchecked on the 1.1 GDS, and so on release 1.2's.

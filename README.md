@@ -37,10 +37,17 @@ commit dc53bf5, since full-8's run of it was stopped by the machine running
 out of memory with three runs and the extra DRC side by side. The
 sign-off command refuses `--release` together with `--record` (a release
 compares its figures with the record, which another run must write), so
-the release bars ran as their own runs afterwards (section Releases).
+the release bars ran as their own run afterwards. signoff/ipe_metal.toml
+and signoff/ipe_eco.toml were not run with `--release`: with an item
+open, the release bars cannot pass, and the session's time went to the
+runs above. `make ci` passed from a clean clone with an empty home on
+commit 2f0fd25 (run ci-13, 15 min 25 s).
 
 - signoff/ipe.toml, the 1.1 base layers that every revision starts from:
-  SIGNOFF PASS, 28 checks passed (full-8).
+  SIGNOFF PASS, 28 checks passed (full-8), and SIGNOFF PASS at the release
+  bars, 29 checks passed with the record (run release-ipe-1, `signoff run
+  signoff/ipe.toml --release` on commit dc53bf5, the design's own
+  testbench alone for mutants and coverage).
 - signoff/ipe_metal.toml, release 1.2: SIGNOFF OPEN, 28 checks passed and
   electrical open: the design's 64 fF load limit is broken at 12 pins
   (119.2 fF worst, u_parameters.npix_held[5] at the slow corner). Frozen
