@@ -61,7 +61,8 @@ mut-own-1,2026-12-23,working tree of 2ce6e43,mutants with the own testbench alon
 mut-own-2,2026-12-23,working tree of 2ce6e43,mutants with the own testbench alone (--seed 1): 24 of 30 and 15 of 20; below the bar,,,,,,,,,doc/verification.rst
 mut-own-3,2026-12-23,working tree of 2ce6e43,mutants with the own testbench alone (--seed 3): 25 of 30 and 19 of 20; below the bar,,,,,,,,,doc/verification.rst
 drc-extra-6,2026-12-23,749f8ff (DEF of full-7),DRC with the kit's extra rules on the 1.1 base: 0 markers in every finished group; extra 0 in 219 minutes; LU.c and LU.c1 stopped unfinished,,,,,,,,,runs/drc_extra.rst
-full-8,2026-12-23,4bd4527,make signoff SIGNOFF_ARGS=--record (three configurations side by side): ipe SIGNOFF PASS (28); ipe_metal SIGNOFF OPEN (28 passed; electrical open); ipe_eco stopped by lack of memory; own checks pass,+0.452,,+0.116,,0,,,,README.md
+full-8,2026-12-23,4bd4527,make signoff SIGNOFF_ARGS=--record (three configurations side by side): ipe SIGNOFF PASS (28); ipe_metal SIGNOFF OPEN (28 passed; electrical open); ipe_eco stopped by lack of memory; own checks pass,+0.452,,+0.116,,0,,,,runs/release_1_2.rst
 ci-13,2026-12-23,2f0fd25,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 15 min 25 s with three sign-off runs beside it,,,,,,,,,README.md
-full-8-eco,2026-12-23,dc53bf5,signoff run signoff/ipe_eco.toml --record alone: SIGNOFF OPEN (28 passed; goals open: 263 cells added against 250),+0.448,,+0.116,,0,,,,README.md
-release-ipe-1,2026-12-23,dc53bf5,signoff run signoff/ipe.toml --release: SIGNOFF PASS ipe (29 passed, record included),+0.452,,+0.116,,0,,,,README.md
+full-8-eco,2026-12-23,dc53bf5,signoff run signoff/ipe_eco.toml --record alone: SIGNOFF OPEN (28 passed; goals open: 263 cells added against 250),+0.448,,+0.116,,0,,,,runs/release_1_2.rst
+release-ipe-1,2026-12-23,dc53bf5,signoff run signoff/ipe.toml --release: SIGNOFF PASS ipe (29 passed, record included),+0.452,,+0.116,,0,,,,runs/release_1_2.rst
+full-8-try,2026-12-23,75f0254,make signoff SIGNOFF_ARGS="--release --record": SIGNOFF ERROR on all three (a release cannot also record),,,,,,,,,runs/release_1_2.rst

@@ -1,0 +1,101 @@
+.. ===========================================================================
+.. release_1_2.rst : sign-off runs of release 1.2
+.. ===========================================================================
+
+===========================================
+Run record: sign-off runs of release 1.2
+===========================================
+
+Release 1.2 was judged in four runs, all in a clean clone with an empty
+home and the build folders of the working tree copied in, so that make
+rebuilt only what the committed files changed (the GDS files, streamed
+again).
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Result
+   * - full-8-try
+     - 75f0254
+     - ``make signoff SIGNOFF_ARGS="--release --record"``
+     - SIGNOFF ERROR on all three configurations: the command refuses a
+       release together with a record, since a release compares its
+       figures with the record
+   * - full-8
+     - 4bd4527
+     - ``make signoff SIGNOFF_ARGS=--record``, the three configurations
+       side by side at 5 jobs each
+     - ipe PASS (28), ipe_metal OPEN (electrical); the ipe_eco run was
+       killed when the machine ran out of memory (three runs and the
+       extra DRC side by side); every own check passed; make exit 2 after
+       3,499 s
+   * - full-8-eco
+     - dc53bf5
+     - ``signoff run signoff/ipe_eco.toml -j 8 --record``, alone
+     - ipe_eco OPEN (goals: cells_added)
+   * - release-ipe-1
+     - dc53bf5
+     - ``signoff run signoff/ipe.toml -j 5 --release``
+     - ipe PASS, 29 checks with the record
+
+1 Verdicts
+==========
+
+.. code-block:: text
+
+   SIGNOFF PASS ipe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN ipe_metal (not signed off): 28 passed; open: electrical; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF OPEN ipe_eco (not signed off): 28 passed; open: goals; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS ipe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The open items, as the runs printed them:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 12 pins over; worst
+       u_parameters.npix_held[5]$_DFFE_PN0P_/Q 119.2 fF (at most 64),
+       u_parameters.npix_held[4]$_DFFE_PN0P_/Q 112.5 fF (at most 64)
+   fail cells_added: 263 (at most 250)
+
+ipe_metal's frozen check passed on base layers, clock tree, ports, pins,
+pin order, outline and the layers Metal5, TopMetal1, Via4 and TopVia1, with
+cells_added, cells_removed, cells_moved and cells_resized at 0 and
+nets_rerouted 34. ipe_eco's frozen check against release 1.2 passed with
+its 19 new flops on existing leaves, 0 cells moved and 772 nets rerouted.
+
+2 Own checks (full-8)
+=====================
+
+.. code-block:: text
+
+   report_clocks: slow corner PASS          (each revision)
+   report_clocks: fast corner PASS          (each revision)
+   check_views: PASS                        (each revision, both checks)
+   scan/flush: pass                         (3 of 3)
+   xprop_netlist: pass                      (3 of 3)
+   equivalence: exit 0 after 19 s           (release 1.2 against its RTL)
+   equivalence: exit 0 after 15 s           (saturation revision)
+   negative proof: the changed netlist is told apart   (release 1.2, eco)
+   MASK REPORT PASS: only free metal and via layers changed (Metal1.drawing,
+       Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing,
+       Via3.drawing, Metal4.drawing)
+   mask-report-fault: PASS, the moved cell failed the report on front-end layers
+   metal-bench-on-base: pass
+   eco-bench-on-base: pass
+   pixel-table: pass
+   eco-pixel-table: pass
+   crossing safety: PASS 0 27
+   crossing delivery: PASS 0 78
+   crossing cover: PASS 0 92
+   crossing mutant: delivery fails on the dropped acknowledge
+
+3 Not run
+=========
+
+signoff/ipe_metal.toml and signoff/ipe_eco.toml were not run with
+``--release``: each has an open item, which the release bars do not allow,
+and the session's time went to the runs above. The extra DRC rules are
+recorded in runs/drc_extra.rst.

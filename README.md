@@ -14,7 +14,9 @@ AHB-Lite register slave on a 50 MHz fabric clock.
 The picture shows the final routed base revision of release 1.1 (run
 full-7, commit 9651aff): three columns of sample and line-buffer macros,
 one for each sample word, the pixel table at the bottom of the third column
-and the logic in the channels and the east region.
+and the logic in the channels and the east region. Release 1.2 changes
+only wires on Metal1 to Metal4 around the parameters spare group, which
+this scale does not show, so the picture stands for it too.
 
 The block ships in three revisions with one outline and one pin placement.
 The base revision (release 1.1) is built by the main flow. Release 1.2 adds
@@ -70,7 +72,8 @@ to Via3, no front-end or held layer) and its fault (a moved cell fails
 it), the small-image model check (78 cases) and its runs on the 1.1 RTL
 and netlist, which must fail at bit 42, the saturation runs on the base
 RTL, the pixel-table tests, the crossing proof (safety, delivery in 78 s,
-cover) and its mutant. runs/signoff.csv holds the recorded figures.
+cover) and its mutant. runs/signoff.csv holds the recorded figures, and
+runs/release_1_2.rst the runs' verdict lines and the own checks' results.
 
 Open items and known weaknesses:
 
