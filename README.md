@@ -154,11 +154,12 @@ The test command is `make ci`. It runs:
 - `signoff run signoff/ipe.toml --only lock,design,bench,mutants,coverage`:
   the locked limits, the design description, the testbench on the RTL
   (which fails on a record that is not exactly 4,096 cycles after its
-  event), the mutation check and coverage, both also with a second bench
-  that checks every gated clock against its unit's window and the SRAM
-  enables during a scan shift (Halfmoon-IPE verification, section 2.5).
-  The goals, among them the outline's die area, need the layout and are
-  judged in `make signoff`;
+  event), the mutation check and coverage with that testbench alone;
+- the clock gate bench (`make gate-bench`), which checks every gated
+  clock against its unit's window and the SRAM enables during a scan shift
+  from inside the design, and so runs outside sign-off (Halfmoon-IPE
+  verification, sections 2.5 and 2.6). The goals, among them the
+  outline's die area, need the layout and are judged in `make signoff`;
 - the reference model's self-checks (`python3 tests/model/test_model.py`);
 - the unit tests in tests/unit/;
 - the flow through global placement and scan stitching, which fails on an
