@@ -99,3 +99,10 @@ signoff/ipe_metal.toml and signoff/ipe_eco.toml were not run with
 ``--release``: each has an open item, which the release bars do not allow,
 and the session's time went to the runs above. The extra DRC rules are
 recorded in runs/drc_extra.rst.
+
+4 Continuous integration
+========================
+
+``.ci/run`` passed from clean clones with an empty home: run ci-13 on
+commit 2f0fd25 (11 steps, 15 min 25 s, with three sign-off runs beside it)
+and run ci-14 on commit d383eda (11 steps, 12 min 8 s).

@@ -66,3 +66,4 @@ ci-13,2026-12-23,2f0fd25,make ci from a clean clone with an empty home (.ci/run)
 full-8-eco,2026-12-23,dc53bf5,signoff run signoff/ipe_eco.toml --record alone: SIGNOFF OPEN (28 passed; goals open: 263 cells added against 250),+0.448,,+0.116,,0,,,,runs/release_1_2.rst
 release-ipe-1,2026-12-23,dc53bf5,signoff run signoff/ipe.toml --release: SIGNOFF PASS ipe (29 passed, record included),+0.452,,+0.116,,0,,,,runs/release_1_2.rst
 full-8-try,2026-12-23,75f0254,make signoff SIGNOFF_ARGS="--release --record": SIGNOFF ERROR on all three (a release cannot also record),,,,,,,,,runs/release_1_2.rst
+ci-14,2026-12-23,d383eda,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 12 min 8 s,,,,,,,,,runs/release_1_2.rst

@@ -42,8 +42,10 @@ compares its figures with the record, which another run must write), so
 the release bars ran as their own run afterwards. signoff/ipe_metal.toml
 and signoff/ipe_eco.toml were not run with `--release`: with an item
 open, the release bars cannot pass, and the session's time went to the
-runs above. `make ci` passed from a clean clone with an empty home on
-commit 2f0fd25 (run ci-13, 15 min 25 s).
+runs above. `.ci/run` (`make ci`) passed from a clean clone with an empty
+home on commit 2f0fd25 (run ci-13, 15 min 25 s, beside three sign-off
+runs) and on commit d383eda (run ci-14, 11 steps in 12 min 8 s); the
+commits after d383eda change the README and run records only.
 
 - signoff/ipe.toml, the 1.1 base layers that every revision starts from:
   SIGNOFF PASS, 28 checks passed (full-8), and SIGNOFF PASS at the release
