@@ -102,11 +102,13 @@ ECO_FINAL    := $(ECO_BUILD)/5_final
 eco-layout: $(ECO_FINAL).odb
 eco-gds:    $(ECO_FINAL).gds
 
-# Netlist edit, placement of the new cells and global route
-$(ECO_BUILD)/1_delta.sum: $(ECO_BASE).odb $(ECO_DELTA)/synth.v $(ECO_BUILD)/synth.v $(DELTA_HOOKS) flow/eco_delta.tcl $(ECO_COMMON) FORCE
+# Netlist edit, placement of the new cells and global route. The spares
+# that release 1.2 used move beside the pins of their nets.
+$(ECO_BUILD)/1_delta.sum: $(ECO_BASE).odb $(ECO_DELTA)/synth.v $(ECO_BUILD)/synth.v $(DELTA_HOOKS) flow/eco_delta.tcl $(METAL_BUILD)/1_spares.spares $(ECO_COMMON) FORCE
 	$(input_sum)
 $(ECO_BUILD)/1_delta.odb: $(ECO_BUILD)/1_delta.sum
 	$(ECO_ENV) DELTA_NETLIST=$(ECO_DELTA)/synth.v HOOKS=$(DELTA_HOOKS) ECO_NETLIST=$(ECO_BUILD)/synth.v \
+	    MOVED_SPARES=$(METAL_BUILD)/1_spares.spares \
 	    $(call layout_stage,flow/eco_delta.tcl,$(ECO_BASE).odb)
 
 # Detailed route of the touched nets and antenna check

@@ -698,6 +698,59 @@ foreach entry $new_flops {
     puts [format "eco_delta: %s ties its reset to %s, %.1f um from its aim" [$flop getName] [$net getName] $gap]
 }
 
+# Release 1.2 built its change from spares of one group, whose inputs and
+# output run to registers about 300 um away, since a change in metal can move
+# no cell. This revision changes every mask, so each of those spares moves
+# to the middle of the pins that its nets join, found over rounds as the
+# new cells' places are, and its nets are routed again. The wires then stay
+# short and need no buffers. The cells keep the status of spares.
+set moved_spares {}
+set spare_place [dict create]
+if {[info exists ::env(MOVED_SPARES)]} {
+    foreach line [split [string trim [read [open $::env(MOVED_SPARES)]]] "\n"] {
+        set inst [$block findInst [lindex $line 0]]
+        if {$inst eq "NULL"} {
+            error "eco_delta: release 1.2's spare [lindex $line 0] is missing"
+        }
+        lappend moved_spares $inst
+        dict set spare_place [$inst getName] [pin_place [lindex [$inst getITerms] 0]]
+    }
+    for {set round 0} {$round < 40} {incr round} {
+        set next [dict create]
+        foreach inst $moved_spares {
+            set points {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {[dict exists $spare_place [$neighbour getName]]} {
+                        lappend points [dict get $spare_place [$neighbour getName]]
+                    } elseif {[dict exists $place [$neighbour getName]]} {
+                        lappend points [dict get $place [$neighbour getName]]
+                    } else {
+                        lappend points [pin_place $other]
+                    }
+                }
+            }
+            if {[llength $points] == 0} {
+                error "eco_delta: release 1.2's spare [$inst getName] joins no net"
+            }
+            dict set next [$inst getName] [centre $points]
+        }
+        set spare_place $next
+    }
+    foreach inst $moved_spares {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+
 # The detailed placer moves only the new cells, into free sites.
 set locked {}
 foreach inst [$block getInsts] {
@@ -715,9 +768,25 @@ foreach inst $new_insts {
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
+set spare_from [dict create]
+set spare_status [dict create]
+foreach inst $moved_spares {
+    dict set spare_from [$inst getName] [pin_place [lindex [$inst getITerms] 0]]
+    dict set spare_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    lassign [dict get $spare_place [$inst getName]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $moved_spares {
+    $inst setPlacementStatus [dict get $spare_status [$inst getName]]
+    puts [format "eco_delta: release 1.2's spare %s moved %.1f um, now %.1f um from its aim" [$inst getName] \
+        [distance [dict get $spare_from [$inst getName]] [pin_place [lindex [$inst getITerms] 0]]] \
+        [distance [dict get $spare_place [$inst getName]] [pin_place [lindex [$inst getITerms] 0]]]]
 }
 
 set moved 0

@@ -11,12 +11,13 @@ set db    [ord::get_db]
 # ------------------------------------------------------------------------------
 # Base fillers
 # ------------------------------------------------------------------------------
-# Every filler of the base that no new cell covers goes back under its own
-# name and place, so the frozen placement keeps it.
+# Every filler of the base that no new or moved cell covers goes back under
+# its own name and place, so the frozen placement keeps it.
 lassign [read_layout_record $::env(BASE_RECORD)] base_cells
 set new_boxes [dict create]
 foreach inst [$block getInsts] {
-    if {[dict exists $base_cells [$inst getName]]} continue
+    if {[dict exists $base_cells [$inst getName]] && \
+        [lrange [dict get $base_cells [$inst getName]] 1 2] eq [$inst getLocation]} continue
     set box [$inst getBBox]
     dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
 }
@@ -46,7 +47,7 @@ foreach line [split [string trim [read [open $::env(FILLERS)]]] "\n"] {
     $inst setPlacementStatus PLACED
     incr restored
 }
-puts "eco_fill: $restored base fillers put back, $covered covered by new cells"
+puts "eco_fill: $restored base fillers put back, $covered covered by new or moved cells"
 
 # ------------------------------------------------------------------------------
 # New fillers

@@ -35,8 +35,9 @@ foreach net [rerouted_nets [lindex [read_layout_record $::env(BASE_RECORD)] 1]] 
     dict set delta_nets [$net getName] 1
 }
 
-# The nets of release 1.2's change in metal are open too, since that change
-# could add no buffer to its long wires.
+# The nets of release 1.2's change in metal are open too: that change could
+# add no buffer to its long wires, and its spares move beside their loads in
+# this revision (flow/eco_delta.tcl).
 if {[info exists ::env(BASE_CHANGE_NETS)]} {
     foreach name [split [string trim [read [open $::env(BASE_CHANGE_NETS)]]] "\n"] {
         dict set delta_nets $name 1

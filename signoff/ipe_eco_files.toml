@@ -18,12 +18,25 @@ gds   = "build/eco/5_final.gds"
 # Frozen base
 # ---------------------------------------------------------------------------
 # The revision starts from release 1.2, the base with the small-image
-# change in metal.
+# change in metal. The spares that release 1.2 took are listed by name, as
+# flow/metal_eco.tcl chose them.
 [frozen]
 start  = "build/metal/final.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["saturated_count*", "u_smp_b*.full_scale*", "u_window_sum.*_saturated*", "u_neighbor_sum.own_saturated*"]
-reason = "the revision's 19 new registers, which the specification lets join the existing clock-tree leaf nets; each joins a leaf with a load left under the kit's fanout limit of 8, and no tree cell is added, moved or resized"
+except = ["saturated_count*", "u_smp_b*.full_scale*", "u_window_sum.*_saturated*", "u_neighbor_sum.own_saturated*",
+          "spare_parameters_nor2_1_1",
+          "spare_parameters_nor2_1_0",
+          "spare_parameters_nand2_1_3",
+          "spare_parameters_a21oi_1_1",
+          "spare_parameters_nor2_1_2",
+          "spare_parameters_nor2_1_3",
+          "spare_parameters_and2_1_0",
+          "spare_parameters_nand2_1_1",
+          "spare_parameters_or2_1_1",
+          "spare_parameters_inv_1_1",
+          "spare_parameters_a21oi_1_0",
+          "spare_parameters_inv_1_3"]
+reason = "the revision's 19 new registers, which the specification lets join the existing clock-tree leaf nets; each joins a leaf with a load left under the kit's fanout limit of 8, and no tree cell is added, moved or resized; and the 12 spares that release 1.2's change in metal used, which move beside the registers that they serve, since their wires of about 300 um in release 1.2 break the design's load limit (flow/eco_delta.tcl)"
 
 [[goal]]
 figure = "cells_added"
