@@ -200,7 +200,9 @@ $(POWER_SOURCES): $(FINAL).odb flow/power_sources.py
 # The whole run builds the base from synthesis to GDS, release 1.2 by its
 # change in metal on the base's routed database and the saturation revision
 # by its ECO on release 1.2's, then runs every check of the sign-off command
-# on the three, side by side. SIGNOFF_ARGS passes options such as --record.
+# on the three, two at a time: the saturation revision's run starts when the
+# base's ends, since three runs and the crossing proof side by side ran out
+# of the machine's 48 GB twice. SIGNOFF_ARGS passes options such as --record.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 METAL_SIGNOFF := signoff/ipe_metal.toml
@@ -218,8 +220,9 @@ signoff: $(FINAL).gds $(POWER_SOURCES) $(METAL_FINAL).gds $(METAL_SOURCES)/desig
 	$(MAKE) formal > $(BUILD)/formal.log 2>&1 & formal=$$!; \
 	signoff run $(SIGNOFF_FILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
 	signoff run $(METAL_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_metal.log 2>&1 & metal=$$!; \
+	wait $$base || status=1; \
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$metal || status=1; wait $$eco || status=1; \
+	wait $$metal || status=1; wait $$eco || status=1; \
 	cat $(BUILD)/signoff_base.log $(BUILD)/signoff_metal.log $(BUILD)/signoff_eco.log; \
 	for revision in base metal eco; do \
 	    $(MAKE) clock-report REVISION=$$revision || status=1; \
