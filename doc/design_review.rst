@@ -205,8 +205,9 @@ testbench runs (tb/, ``+test=NAME``), the reference model checks
      - Medium
      - The change takes 12 of the parameters group's 26 logic spares
        (runs/metal_change_1_2.rst); the saturation revision adds its own
-       cells and uses no spare. The change's long wires to that group
-       break the design's load limit, which stays open.
+       cells and takes no further spare, and moves the change's 12 spares
+       beside their registers. The change's long wires to that group
+       break the design's load limit in release 1.2, which stays open.
      - frozen and goals checks of signoff/ipe_metal.toml (0 cells added,
        removed, moved or resized); the final stage's spare check with the
        used spares listed

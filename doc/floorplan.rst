@@ -461,5 +461,7 @@ The group's anchor, the median of the parameter unit's registers, lies
 326 um from the record register and about 440 um from the held event
 registers, so the change's inputs are long wires on weak drivers and
 eleven of them break the design's 64 fF load limit (runs/
-metal_change_1_2.rst). A later base release would anchor a group at the
-record register and the event registers, and give each group more buffers.
+metal_change_1_2.rst). The saturation revision, which changes every mask,
+moves those 12 spares beside the registers that they serve. A later base
+release would anchor a group at the record register and the event
+registers, and give each group more buffers.

@@ -232,10 +232,11 @@ from 1.1 only in record word 0 bit 42 (``small``), which is 1 when npix
 sends 0 in that bit, so a trigger that drops records on it drops none from
 1.1.
 
-The saturation revision adds 263 cells to release 1.2 (the 183 cells of
-its logic, 19 of them scan flip-flops on existing clock leaves, and 80
-buffers, 33 of them on release 1.2's long nets), moves, resizes or removes
-none, and routes 765 nets anew. Its function differs from release 1.2 only
+The saturation revision adds 233 cells to release 1.2 (the 183 cells of
+its logic, 19 of them scan flip-flops on existing clock leaves, and 50
+repair buffers), moves the 12 spares that release 1.2 used beside the
+registers that they serve, so that their wires are short, resizes or
+removes none, and routes 744 nets anew. Its function differs from release 1.2 only
 for pixels with a sample at +2,047 and in record word 0 bits 37:27. Its
 views are those of its own database, and its scan chains are longer by the
 added flip-flops (section 8).
@@ -648,12 +649,14 @@ flip-flop; every other group is untouched. The group stands 326 um from
 the record register and about 440 um from the held event registers, so
 the change's inputs are long wires on weak drivers, and eleven of them
 break the design's 64 fF load limit (119 fF worst). A change in metal can
-add no buffer, so this stays open for release 1.2; the saturation
-revision, which may add cells, buffers those nets. A later base release
+add no buffer, so this stays open for release 1.2. A later base release
 would place a spare group beside the record register.
 
-The saturation revision uses no spare: it is built by its own ECO with new
-cells, as in release 1.0, and leaves every other spare in place.
+The saturation revision takes no further spare: it is built by its own ECO
+with new cells, as in release 1.0. Since it changes every mask, it moves
+the 12 spares that release 1.2 used to the middle of the pins of their
+nets, within 10 um of the record and event registers, and leaves every
+other spare in place.
 
 10 Limits of the block's checks
 ===============================
@@ -686,3 +689,12 @@ corners. The following are not checked by the block, or are open in it.
 - Any timing relation between ``clk`` and ``hclk`` outside the block.
 - The design rules where the chip's TopMetal2 straps and TopVia2 cuts meet
   the block's stripes.
+- Crosstalk. No sign-off check measures it. The layout tool's repair steps
+  estimate it on nets that lead to set or reset pins; their last estimate
+  on the routed base (the routed ECO stage, tools/logs/
+  crosstalk_warnings.txt) names one net, net29349, a 150 um Metal5 hop of
+  the core reset tree between two sg13g2_buf_2 buffers, which switching
+  neighbours could move by 0.62 of the supply. The saturation revision's
+  repair names the same net at 0.63; release 1.2 leaves it as it is. The
+  estimate was not checked with another tool. A later base release would
+  give that hop a stronger driver or wider spacing.

@@ -903,7 +903,9 @@ added, moved or resized.
 
 The saturation revision (section 12) includes the change and carries the
 flag as well. Its flag follows its own npix, which can differ from the base
-revision's because a saturated pixel cannot seed.
+revision's because a saturated pixel cannot seed. Since that revision
+changes every mask, the spare cells that release 1.2 took stand beside the
+record and event registers in its layout, with the same logic.
 
 14 Unit partition
 =================

@@ -150,15 +150,77 @@ eleven register outputs at 54 to 91 fF (96 fF worst before), still over
 the limit, so it was not kept. No spare group lies nearer to those
 registers: the groups stand at unit anchors, and the parameters group's
 anchor is the median of the parameter unit's registers, which lie west of
-the record register. The item stays open in signoff/pending. The
-saturation revision, which may add cells, buffers these nets in its repair
-(33 buffers).
+the record register. The item stays open in signoff/pending.
+
+No third route was tried, for the reason below, read from the committed
+layout (the DEF's routes and the flow's SPEF at nominal extraction):
+
+.. list-table:: The change's input wires in release 1.2
+   :header-rows: 1
+
+   * - Net
+     - Routed length
+     - Capacitance, nominal
+     - In the 1.1 base
+   * - u_parameters.npix_held[0]
+     - 330 um
+     - 58.2 fF
+     - 16.1 fF
+   * - u_parameters.npix_held[2]
+     - 494 um
+     - 78.6 fF
+     -
+   * - u_parameters.npix_held[5]
+     - 533 um
+     - 96.3 fF
+     -
+   * - u_parameters.npix_held[10]
+     - 543 um
+     - 83.7 fF
+     - 6.3 fF
+
+The routed wires measure 0.15 to 0.18 fF/um. Sign-off reads the kit's
+nominal extraction with capacitance times 1.12 at the slow corner, as its
+note says, and adds the pins: 119.2 fF on npix_held[5] is 1.12 times
+96.3 fF of wire and about 11 fF of pins. A driver may so carry about 47 fF
+of wire at nominal extraction, of which the base's own wire takes 6 to
+16 fF. The shortest path from the registers to the group is about 440 um,
+so the new wire would need under about 0.09 fF/um, on Metal2 to Metal4,
+since Metal5 and TopMetal1 carry the held grid. Spacing alone removes only the coupling to neighbours, and the
+triple-spacing route above stayed over the limit; the cause is the distance
+from the spares, which the base layers fix.
 
 A later base release would place a spare group beside the record register
 and the held event registers, with a few more buffers, so that such a
 change keeps its wires short.
 
-5 Not done
+5 The saturation revision on release 1.2
+========================================
+
+The saturation revision changes every mask, so it need not keep release
+1.2's long wires. In its first build on release 1.2 (run full-8-eco,
+commit dc53bf5) its repair buffered them, which took 33 of its 263 added
+cells and broke its goal of 250. Since commit 7b67bd1 its first stage
+(flow/eco_delta.tcl) moves the 12 spares that release 1.2 used to the
+middle of the pins of their nets, found over 40 rounds like the new
+cells' places, legalizes them with the new cells (every other cell
+locked) and routes their nets again. The fill stage puts back only the
+base fillers that no new or moved cell covers.
+
+.. code-block:: text
+
+   eco_delta: release 1.2's spare spare_parameters_nor2_1_0 moved 496.7 um, now 8.7 um from its aim
+   eco_delta: release 1.2's spare spare_parameters_inv_1_3 moved 218.3 um, now 3.3 um from its aim
+   eco_delta: 0 base cells moved, new cells at most 90.1 um from their aim
+   eco_repair: against the base: 233 cells added, 0 removed, 12 moved, 0 resized, 744 nets routed anew
+
+The spares moved 116 to 506 um and stand within 10 um of their aims. The
+revision then adds 233 cells (the 183 of the saturation delta and 50
+repair buffers) and moves 12; its frozen placement lists the 12 spares by
+name with the reason (signoff/ipe_eco_files.toml). The sign-off figures
+are in runs/release_1_2.rst.
+
+6 Not done
 ==========
 
 - No route with Metal5 was tried, since the grid's layers are held.
