@@ -18,7 +18,7 @@ ipe,wire_length_um,3.0422e+06
 ipe_eco,bench_event_interval_cycles,4096
 ipe_eco,bench_record_latency_max_cycles,4096
 ipe_eco,bench_record_latency_min_cycles,4096
-ipe_eco,cell_area_um2,844678
+ipe_eco,cell_area_um2,844462
 ipe_eco,core_area_um2,4.91091e+06
 ipe_eco,die_area_um2,5.01399e+06
 ipe_eco,excepted_endpoints,472
@@ -26,11 +26,11 @@ ipe_eco,exceptions,6
 ipe_eco,hold_slack_ns,0.116473
 ipe_eco,max_delays_ns,9.433
 ipe_eco,period_ns,9.433
-ipe_eco,power_mw,53.3382
-ipe_eco,setup_slack_ns,0.447989
+ipe_eco,power_mw,53.3377
+ipe_eco,setup_slack_ns,0.448406
 ipe_eco,synth_cells,32104
 ipe_eco,timed_endpoints,40793
-ipe_eco,wire_length_um,3.09071e+06
+ipe_eco,wire_length_um,3.08587e+06
 ipe_metal,bench_event_interval_cycles,4096
 ipe_metal,bench_record_latency_max_cycles,4096
 ipe_metal,bench_record_latency_min_cycles,4096
