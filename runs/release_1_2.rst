@@ -6,10 +6,13 @@
 Run record: sign-off runs of release 1.2
 ===========================================
 
-Release 1.2 was judged in four runs, all in a clean clone with an empty
-home and the build folders of the working tree copied in, so that make
-rebuilt only what the committed files changed (the GDS files, streamed
-again).
+Release 1.2 was judged first in four runs (sections 1 to 4), all in a
+clean clone with an empty home and the build folders of the working tree
+copied in, so that make rebuilt only what the committed files changed (the
+GDS files, streamed again). After the saturation revision was changed to
+move release 1.2's spares (commit 7b67bd1, runs/metal_change_1_2.rst,
+section 5) it was judged again in the runs of section 5, in the working
+tree at each commit, clean, with its build folder.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -106,3 +109,97 @@ recorded in runs/drc_extra.rst.
 ``.ci/run`` passed from clean clones with an empty home: run ci-13 on
 commit 2f0fd25 (11 steps, 15 min 25 s, with three sign-off runs beside it)
 and run ci-14 on commit d383eda (11 steps, 12 min 8 s).
+
+5 Runs on commit 7b67bd1 and later
+==================================
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Result
+   * - full-9
+     - 7b67bd1
+     - ``make signoff SIGNOFF_ARGS=--record``, the three configurations
+       side by side at 5 jobs each
+     - ipe PASS (29), ipe_metal OPEN (electrical); the ipe_eco run was
+       killed when the machine ran out of memory (three runs and the
+       crossing proof side by side), which made make exit 2; every own
+       check passed
+   * - full-9-eco
+     - 7b67bd1
+     - ``signoff run signoff/ipe_eco.toml -j 6 --record``, beside the end
+       of full-9's own checks
+     - ipe_eco PASS (30)
+   * - release-ipe-2
+     - 5661271
+     - ``signoff run signoff/ipe.toml -j 5 --release``
+     - ipe PASS (30, the record included)
+   * - release-eco-1
+     - 6487bb8
+     - ``signoff run signoff/ipe_eco.toml -j 5 --release``
+     - ipe_eco PASS (31, the record included)
+   * - release-metal-1
+     - 6487bb8
+     - ``signoff run signoff/ipe_metal.toml -j 5 --release``
+     - ipe_metal FAIL (30 passed; electrical failed, since a release
+       allows no open item)
+
+The commits after 7b67bd1 up to 6487bb8 change documents, the order of the
+runs in ``make signoff`` and runs/signoff.csv (the saturation revision's
+figures of full-9-eco, which its release run compares with); the layouts
+and configurations are those of 7b67bd1. Since full-9, ``make signoff``
+starts the saturation revision's run when the base's ends.
+
+.. code-block:: text
+
+   SIGNOFF PASS ipe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN ipe_metal (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ipe_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ipe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ipe_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL ipe_metal (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+
+ipe_metal's open item is unchanged from full-8 (12 pins over the 64 fF
+limit, 119.2 fF worst on u_parameters.npix_held[5] at the slow corner).
+ipe_eco in full-9-eco: 233 cells added (goal 250), 12 moved (goal 400), 0
+removed or resized, 752 nets rerouted; frozen placement passes with the 12
+moved spares listed; setup +0.448 / +2.214 / +3.153 ns and hold +0.116 ns
+at the fast corner, port skew 0.424 ns, IR 0.031%, 53.3 mW; DRC 0 markers
+and LVS clean; mutants pass with the design's own bench.
+
+Own checks of full-9 (``make signoff``), the lines they printed:
+
+.. code-block:: text
+
+   report_clocks: slow corner PASS          (each revision)
+   report_clocks: fast corner PASS          (each revision)
+   check_pins: PASS, 236 signal pins        (each revision)
+   check_views: PASS                        (each revision, both checks)
+   scan/flush: pass                         (3 of 3)
+   xprop_netlist: pass                      (3 of 3)
+   equivalence: exit 0 after 16 s           (release 1.2 against its RTL)
+   equivalence: exit 0 after 21 s           (saturation revision)
+   equivalence: exit 1 after 56 s           (release 1.2, gate near hrdata swapped: NOT-EQUIVALENT)
+   equivalence: exit 1 after 54 s           (saturation revision, the same: NOT-EQUIVALENT)
+   MASK REPORT PASS: only free metal and via layers changed (Metal1.drawing,
+       Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing,
+       Via3.drawing, Metal4.drawing)
+   mask-report-fault: PASS, the moved cell failed the report on front-end layers
+   metal-bench-on-base: pass
+   eco-bench-on-base: pass
+   pixel-table: pass
+   eco-pixel-table: pass
+   crossing safety: PASS 0 61
+   crossing delivery: PASS 0 82
+   crossing cover: PASS 0 115
+   crossing mutant: delivery fails on the dropped acknowledge
+
+The latch-up rules were not run again (README, open items).
+
+``.ci/run`` passed from a clean clone of commit 6487bb8 with an empty home
+(run ci-16, 11 steps in 13 min 31 s, beside the release runs of ipe_eco
+and ipe_metal).
+

@@ -67,3 +67,10 @@ full-8-eco,2026-12-23,dc53bf5,signoff run signoff/ipe_eco.toml --record alone: S
 release-ipe-1,2026-12-23,dc53bf5,signoff run signoff/ipe.toml --release: SIGNOFF PASS ipe (29 passed, record included),+0.452,,+0.116,,0,,,,runs/release_1_2.rst
 full-8-try,2026-12-23,75f0254,make signoff SIGNOFF_ARGS="--release --record": SIGNOFF ERROR on all three (a release cannot also record),,,,,,,,,runs/release_1_2.rst
 ci-14,2026-12-23,d383eda,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 12 min 8 s,,,,,,,,,runs/release_1_2.rst
+eco-move-1,2026-12-23,7b67bd1,saturation revision on release 1.2 with the 12 used spares moved beside their registers: 233 cells added and 12 moved (263 and 0 before); partial sign-off (frozen electrical slack placement routing antenna) pass,+0.448,,+0.116,,0,,,,runs/metal_change_1_2.rst
+full-9,2026-12-23,7b67bd1,make signoff SIGNOFF_ARGS=--record (three configurations side by side): ipe SIGNOFF PASS (29); ipe_metal SIGNOFF OPEN (29 passed; electrical open); ipe_eco killed by lack of memory; own checks pass,+0.452,,+0.116,,0,,,,runs/release_1_2.rst
+full-9-eco,2026-12-23,7b67bd1,signoff run signoff/ipe_eco.toml --record: SIGNOFF PASS ipe_eco (30 passed; 233 cells added and 12 moved),+0.448,,+0.116,,0,,,,runs/release_1_2.rst
+release-ipe-2,2026-12-23,5661271,signoff run signoff/ipe.toml --release: SIGNOFF PASS ipe (30 passed with the record),+0.452,,+0.116,,0,,,,runs/release_1_2.rst
+release-eco-1,2026-12-23,6487bb8,signoff run signoff/ipe_eco.toml --release: SIGNOFF PASS ipe_eco (31 passed with the record),+0.448,,+0.116,,0,,,,runs/release_1_2.rst
+ci-16,2026-12-23,6487bb8,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 13 min 31 s beside two sign-off runs,,,,,,,,,runs/release_1_2.rst
+release-metal-1,2026-12-23,6487bb8,signoff run signoff/ipe_metal.toml --release: SIGNOFF FAIL ipe_metal (30 passed; electrical: the load limit open item fails at a release),+0.451,,+0.116,,0,,,,runs/release_1_2.rst

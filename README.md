@@ -30,52 +30,60 @@ and eco/, so it carries the flag too.
 
 ## Status
 
-Release 1.2 is built and checked, and not signed off: two items stay open
-(below). The figures come from run full-8, `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 4bd4527 with an empty
-home, which runs the three configurations side by side, and from run
-full-8-eco, the saturation revision's run again alone with `--record` on
-commit dc53bf5, since full-8's run of it was stopped by the machine running
-out of memory with three runs and the extra DRC side by side. The
+Release 1.2 is built and checked, and not signed off: release 1.2's load
+limit stays open (below); the 1.1 base layers and the saturation revision
+pass. The figures come from run full-9, `make signoff
+SIGNOFF_ARGS=--record` in the working tree at commit 7b67bd1 (clean, with
+its build folder), and from run full-9-eco, the saturation revision's run
+again alone with `--record` on the same commit, since full-9's run of it
+was stopped by the machine running out of memory with three sign-off runs
+and the crossing proof side by side. `make signoff` now starts the
+saturation revision's run when the base's ends (commit a51e22d). The
 sign-off command refuses `--release` together with `--record` (a release
 compares its figures with the record, which another run must write), so
-the release bars ran as their own run afterwards. signoff/ipe_metal.toml
-and signoff/ipe_eco.toml were not run with `--release`: with an item
-open, the release bars cannot pass, and the session's time went to the
-runs above. `.ci/run` (`make ci`) passed from a clean clone with an empty
-home on commit 2f0fd25 (run ci-13, 15 min 25 s, beside three sign-off
-runs) and on commit d383eda (run ci-14, 11 steps in 12 min 8 s); the
-commits after d383eda change the README and run records only.
+the release bars ran as runs of their own afterwards: release-ipe-2 on
+commit 5661271, release-eco-1 and release-metal-1 on commit 6487bb8, which
+adds the saturation revision's recorded figures (the layouts and
+configurations are those of 7b67bd1). `.ci/run` (`make ci`) passed from a
+clean clone of commit 6487bb8 with an empty home (run ci-16, 11 steps in
+13 min 31 s, beside two sign-off runs); the commits after it change the
+README and run records only.
 
 - signoff/ipe.toml, the 1.1 base layers that every revision starts from:
-  SIGNOFF PASS, 28 checks passed (full-8), and SIGNOFF PASS at the release
-  bars, 29 checks passed with the record (run release-ipe-1, `signoff run
-  signoff/ipe.toml --release` on commit dc53bf5, the design's own
-  testbench alone for mutants and coverage).
-- signoff/ipe_metal.toml, release 1.2: SIGNOFF OPEN, 28 checks passed and
+  SIGNOFF PASS, 29 checks passed (full-9); at the release bars SIGNOFF
+  PASS, 30 checks with the record (run release-ipe-2).
+- signoff/ipe_metal.toml, release 1.2: SIGNOFF OPEN, 29 checks passed and
   electrical open: the design's 64 fF load limit is broken at 12 pins
   (119.2 fF worst, u_parameters.npix_held[5] at the slow corner). Frozen
   base layers, clock tree, ports, pins, pin order, outline and the grid's
   layers (Metal5, TopMetal1, Via4, TopVia1) pass; 0 cells added, removed,
-  moved or resized; 34 nets routed anew.
+  moved or resized; 34 nets routed anew. At the release bars SIGNOFF FAIL,
+  30 checks passed and electrical failed, since a release allows no open
+  item (run release-metal-1).
 - signoff/ipe_eco.toml, the saturation revision on release 1.2: SIGNOFF
-  OPEN, 28 checks passed and goals open: 263 cells added against 250
-  (full-8-eco). Frozen against release 1.2, electrical, mutants (with the
-  design's own bench), equivalence and the rest pass.
+  PASS, 30 checks passed (full-9-eco): 233 cells added against the goal of
+  250 and 12 moved against 400, frozen against release 1.2, electrical,
+  mutants with the design's own bench, equivalence and the rest. At the
+  release bars SIGNOFF PASS, 31 checks with the record (run
+  release-eco-1). Since commit 7b67bd1 the revision moves the 12 spares that
+  release 1.2 used beside the registers that they serve, in place of
+  buffering their long wires (263 cells added before, run full-8-eco;
+  runs/metal_change_1_2.rst, section 5).
 
-The project's own checks passed in full-8 on all three revisions: clock
+The project's own checks passed in full-9 on all three revisions: clock
 report, pin check, views and their check, scan flush through all eight
 chains (release 1.2's used spares are logic cells only, so no chain
 changed), four-state reset run, the equivalence proofs of release 1.2
-(19 s) and the saturation revision (15 s) against their patched RTL, the
+(16 s) and the saturation revision (21 s) against their patched RTL, the
 proofs that must find a swapped gate near the AHB read data on both (not
-equivalent), the mask report (7 changed masks, Metal1 to Metal4 and Via1
-to Via3, no front-end or held layer) and its fault (a moved cell fails
-it), the small-image model check (78 cases) and its runs on the 1.1 RTL
-and netlist, which must fail at bit 42, the saturation runs on the base
-RTL, the pixel-table tests, the crossing proof (safety, delivery in 78 s,
-cover) and its mutant. runs/signoff.csv holds the recorded figures, and
-runs/release_1_2.rst the runs' verdict lines and the own checks' results.
+equivalent in 56 and 54 s), the mask report (7 changed masks, Metal1 to
+Metal4 and Via1 to Via3, no front-end or held layer) and its fault (a
+moved cell fails it), the small-image model check (78 cases) and its runs
+on the 1.1 RTL and netlist, which must fail at bit 42, the saturation runs
+on the base RTL, the pixel-table tests, the crossing proof (safety,
+delivery in 82 s, cover) and its mutant. runs/signoff.csv holds the
+recorded figures, and runs/release_1_2.rst the runs' verdict lines and the
+own checks' results.
 
 Open items and known weaknesses:
 
@@ -84,23 +92,24 @@ Open items and known weaknesses:
   group, the nearest, lies 326 um from the record register and about
   440 um from those registers, and a change in metal can add no buffer. A
   route with triple spacing on Metal3 and Metal4 left 54 to 91 fF at
-  nominal extraction (run metal-spacing-1). The saturation revision
-  buffers those nets; a later base release would place a spare group by
-  the record register (runs/metal_change_1_2.rst).
-- The saturation revision adds 263 cells against the goal of 250: 33 of
-  them are the buffers on release 1.2's long nets; without them it adds
-  230.
+  nominal extraction (run metal-spacing-1). Below Metal5 the new wires
+  would need under about 0.09 fF/um, where the routed ones measure 0.15 to
+  0.18, so no third route was tried. A later base release would place a
+  spare group by the record register (runs/metal_change_1_2.rst).
 - The kit's latch-up rules LU.c and LU.c1 have not been checked on the 1.1
   GDS, whose front-end layers release 1.2 keeps (mask report). Run
   drc-extra-6 on the 1.1 base GDS found no marker in every other group
   (the front-end group in 219 minutes); the latch-up group was stopped
-  unfinished after 291 minutes to land this release (runs/drc_extra.rst). On the 1.0 base
-  GDS they passed in 276 minutes.
+  unfinished after 291 minutes (runs/drc_extra.rst), and earlier runs
+  after up to 356 minutes. It was not started again in this release: a
+  run must end before the results land, inside six hours, which is
+  shorter than the longest run that did not finish, and the sign-off runs
+  needed the memory. On the 1.0 base GDS they passed in 276 minutes.
 - The equivalence proof has not been seen to end not equivalent on a
   swapped gate in the saturation revision's added logic, which acts only
   in a sweep over 3,000 cycles after reset: it ended undecided in every
   start tried (runs eco-negative-1 to -4). It does end not equivalent on a
-  gate near the AHB read data in each revision (eco-negative-6 to -8,
+  gate near the AHB read data in each revision (full-9,
   doc/verification.rst, section 9.6).
 - With the design's own testbench alone, the mutant draws of seeds 1 and 3
   stay below the 85% bar (24 and 25 of 30, runs mut-own-2 and -3); no
@@ -108,6 +117,11 @@ Open items and known weaknesses:
   16 of 20). The clock gate bench, which kills the held-open gate
   mutants, reaches inside the design and so runs outside sign-off (`make
   gate-bench`, in CI).
+- Crosstalk is not checked by sign-off. The layout tool's repair estimates
+  that switching neighbours could move one net of the core reset tree
+  (net29349, a 150 um Metal5 hop between two buffers) by 0.62 of the
+  supply in the base and 0.63 in the saturation revision; this was not
+  checked with another tool (doc/integration.rst, section 10).
 - The 1.1 clock tree is about 0.8 ns later than 1.0's on the final
   layouts. Without the spare stage it returns to 1.0's (3.613 against
   3.548 ns at the tree stage, run cts-nospare-2); the spare cells act by
@@ -124,7 +138,7 @@ eco/rtl.patch as well. The outline is a core of
 
 ## Targets
 
-The figures come from run full-8 (commit 4bd4527) for the 1.1 base and release 1.2 and from run full-8-eco (commit dc53bf5) for the saturation revision, each read from the sign-off report.
+The figures come from run full-9 (commit 7b67bd1) for the 1.1 base and release 1.2 and from run full-9-eco (same commit) for the saturation revision, each read from the sign-off report.
 
 | Target | Specification | 1.1 base | Release 1.2 | Saturation revision on 1.2 | State |
 |---|---|---|---|---|---|
@@ -132,22 +146,22 @@ The figures come from run full-8 (commit 4bd4527) for the 1.1 base and release 1
 | Setup, typical corner | as above | +2.216 ns | +2.216 ns | +2.214 ns | met |
 | Setup, fast corner | as above | +3.154 ns | +3.154 ns | +3.153 ns | met |
 | Hold, fast corner | 0.05 ns uncertainty | +0.116 ns | +0.116 ns | +0.116 ns | met |
-| Port skew | 0.5 ns (clk) | 0.424 ns | 0.423 ns | 0.421 ns | met |
+| Port skew | 0.5 ns (clk) | 0.424 ns | 0.423 ns | 0.424 ns | met |
 | Static IR drop | 2% a rail | 0.031% | 0.031% | 0.031% | met |
 | Power (workload) | reported | 53.2 mW | 53.2 mW | 53.3 mW | reported |
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | 0 markers | met |
-| Load limit | 64 fF a driver (design SDC) | met | 12 pins over, 119.2 fF worst | met (release 1.2's long nets buffered) | open on 1.2 |
+| Load limit | 64 fF a driver (design SDC) | met | 12 pins over, 119.2 fF worst | met (release 1.2's spares moved beside their registers) | open on 1.2 |
 | LVS | clean | clean | clean | clean | met |
 | DRC, extra rules | no marker | every group but the latch-up rules 0 markers (drc-extra-6); LU.c and LU.c1 unfinished | front-end layers of 1.1 (mask report) | not run | open (latch-up rules) |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
-| Cells | about 31,000; a change in metal adds none; the saturation revision at most 250 added and 400 moved | 31,645 at synthesis, 6,897 flops | 0 added, removed, moved or resized; 12 spares used | 263 added, 0 moved | open on the saturation revision |
-| Nets routed anew | reported | | 34 (31 connected by the change, 3 that lay over used spare pins) | 772 against release 1.2 | reported |
+| Cells | about 31,000; a change in metal adds none; the saturation revision at most 250 added and 400 moved | 31,645 at synthesis, 6,897 flops | 0 added, removed, moved or resized; 12 spares used | 233 added, 12 moved (release 1.2's spares) | met |
+| Nets routed anew | reported | | 34 (31 connected by the change, 3 that lay over used spare pins) | 752 against release 1.2 | reported |
 | Masks changed | metal and vias below Metal5 only | | Metal1 to Metal4, Via1 to Via3 (`make mask-report`) | | met |
-| Spare cells (not in the cell count) | room for a fix of about 20 gates and 4 flops in any unit | 11 groups: 330 spares (286 logic cells, 44 scan flops), 88 tie cells, 6,027 um2 | 12 logic spares of the parameters group used, 318 left | none more used | met |
+| Spare cells (not in the cell count) | room for a fix of about 20 gates and 4 flops in any unit | 11 groups: 330 spares (286 logic cells, 44 scan flops), 88 tie cells, 6,027 um2 | 12 logic spares of the parameters group used, 318 left | none more used; the 12 used ones moved beside their registers | met |
 | Clock-leaf room | free loads for added or moved flops | 2,263 free loads | the same | less the 19 loads that the revision's flops take | met |
 | Macros, outline | 13; 2:1 | 13; die 3,150.72 x 1,591.38 um, core 3,130.56 x 1,568.70 um | same, frozen | same, frozen | met |
-| Crossing proof | safety, delivery, cover | all three pass (delivery 78 s in full-8); fails on a dropped acknowledge | same crossing RTL | same crossing RTL | met |
-| Equivalence to the patched RTL | proved | | EQUIVALENT in 19 s (full-8) | EQUIVALENT in 15 s (full-8) | met |
+| Crossing proof | safety, delivery, cover | all three pass (delivery 82 s in full-9); fails on a dropped acknowledge | same crossing RTL | same crossing RTL | met |
+| Equivalence to the patched RTL | proved | | EQUIVALENT in 16 s (full-9) | EQUIVALENT in 21 s (full-9) | met |
 
 ## Tests
 
@@ -212,7 +226,7 @@ rule is approved.
 | Version | Commit | Signed off by | Changes |
 |---|---|---|---|
 | 1.0 | 9215a6a | run full-5 (`make signoff` of commit fbe6479), confirmed by full-6 (commit 95ee54f) | first release of both revisions; the extra DRC rules were run on the base GDS only, and the crossing proof's delivery task ended undecided in full-6 |
-| 1.2 | not released: built and checked at 4bd4527 and dc53bf5 (runs full-8, full-8-eco, release-ipe-1) | signoff/ipe.toml SIGNOFF PASS; signoff/ipe_metal.toml and signoff/ipe_eco.toml OPEN (load limit; 263 cells) | small-image flag in record word 0 bit 42 by a change in metal with 12 spares (7 masks: Metal1 to Metal4, Via1 to Via3); saturation revision rebuilt on it; clock gate bench outside sign-off; proofs that must fail near hrdata; mask report |
+| 1.2 | not released: built and checked at 7b67bd1 and 6487bb8 (runs full-9, full-9-eco, release-ipe-2, release-eco-1, release-metal-1) | signoff/ipe.toml and signoff/ipe_eco.toml SIGNOFF PASS, also at the release bars; signoff/ipe_metal.toml OPEN, FAIL at the release bars (load limit) | small-image flag in record word 0 bit 42 by a change in metal with 12 spares (7 masks: Metal1 to Metal4, Via1 to Via3); saturation revision rebuilt on it, with those spares moved beside their registers; clock gate bench outside sign-off; proofs that must fail near hrdata; mask report |
 | 1.1 | 9651aff; later commits change documents, run records, an equivalence-job option whose default job is unchanged, an analysis script and a separate mutant configuration, not the build or the signed-off configurations | run full-7 (`make signoff SIGNOFF_ARGS=--record` of commit 9651aff) | spare-cell groups and clock-leaf room in the base; the saturation revision rebuilt on it (234 cells added, 0 moved, flags 78 to 93 um from their leaves); delivery task of the crossing proof restructured; gate-window bench; extra DRC rules on both GDS (runs drc-extra-2 to -5), the latch-up rules unfinished |
 
 ## Tools
