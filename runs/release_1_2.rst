@@ -162,6 +162,20 @@ starts the saturation revision's run when the base's ends.
    SIGNOFF PASS ipe_eco: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF FAIL ipe_metal (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
 
+Excerpts of the reports (build/signoff/ipe_eco/report.json of full-9-eco,
+and the log of full-9's ipe_metal run):
+
+.. code-block:: text
+
+   ipe_eco  goals   cells_added   pass  233 (at most 250)
+   ipe_eco  goals   cells_moved   pass  12 (at most 400)
+   ipe_eco  frozen  placement     pass  0 changes   (note: frozen.except allows 12 changes)
+   ipe_eco  frozen  clock_tree    pass  0 changes   (note: frozen.except allows 19 changes)
+   ipe_eco  frozen  listed        pass  0 frozen.except names that match no change
+   ipe_metal electrical: fail capacitance/func/slow_1p08V_125C: 12 pins over; worst
+       u_parameters.npix_held[5]$_DFFE_PN0P_/Q 119.2 fF (at most 64),
+       u_parameters.npix_held[4]$_DFFE_PN0P_/Q 112.5 fF (at most 64)
+
 ipe_metal's open item is unchanged from full-8 (12 pins over the 64 fF
 limit, 119.2 fF worst on u_parameters.npix_held[5] at the slow corner).
 ipe_eco in full-9-eco: 233 cells added (goal 250), 12 moved (goal 400), 0

@@ -88,48 +88,51 @@ own checks' results.
 Open items and known weaknesses:
 
 - Release 1.2 breaks the design's 64 fF load limit at the eleven npix_held
-  register outputs and one inverter (119 fF worst). The parameters spare
-  group, the nearest, lies 326 um from the record register and about
-  440 um from those registers, and a change in metal can add no buffer. A
-  route with triple spacing on Metal3 and Metal4 left 54 to 91 fF at
-  nominal extraction (run metal-spacing-1). Below Metal5 the new wires
-  would need under about 0.09 fF/um, where the routed ones measure 0.15 to
-  0.18, so no third route was tried. A later base release would place a
-  spare group by the record register (runs/metal_change_1_2.rst).
+  register outputs and one inverter (119.2 fF worst, run full-9, commit
+  7b67bd1). The parameters spare group, the nearest, lies 326 um from the
+  record register and about 440 um from those registers, and a change in
+  metal can add no buffer. A route with triple spacing on Metal3 and
+  Metal4 left 54 to 91 fF at nominal extraction (run metal-spacing-1,
+  trial scripts on commit 75687d8). Below Metal5 the new wires would need
+  under about 0.09 fF/um, where the routed ones of commit 7b67bd1 measure
+  0.15 to 0.18, so no third route was tried. A later base release would
+  place a spare group by the record register (runs/metal_change_1_2.rst).
 - The kit's latch-up rules LU.c and LU.c1 have not been checked on the 1.1
   GDS, whose front-end layers release 1.2 keeps (mask report). Run
-  drc-extra-6 on the 1.1 base GDS found no marker in every other group
-  (the front-end group in 219 minutes); the latch-up group was stopped
-  unfinished after 291 minutes (runs/drc_extra.rst), and earlier runs
-  after up to 356 minutes. It was not started again in this release: a
-  run must end before the results land, inside six hours, which is
-  shorter than the longest run that did not finish, and the sign-off runs
-  needed the memory. On the 1.0 base GDS they passed in 276 minutes.
+  drc-extra-6 (commit 749f8ff) on the 1.1 base GDS found no marker in
+  every other group (the front-end group in 219 minutes); the latch-up
+  group was stopped unfinished after 291 minutes (runs/drc_extra.rst), and
+  earlier runs after up to 356 minutes. It was not started again in this
+  release: a run must end before the results land, inside six hours, which
+  is shorter than the longest run that did not finish, and the sign-off
+  runs needed the memory. On the 1.0 base GDS they passed in 276 minutes.
 - The equivalence proof has not been seen to end not equivalent on a
   swapped gate in the saturation revision's added logic, which acts only
   in a sweep over 3,000 cycles after reset: it ended undecided in every
-  start tried (runs eco-negative-1 to -4). It does end not equivalent on a
-  gate near the AHB read data in each revision (full-9,
-  doc/verification.rst, section 9.6).
+  start tried (runs eco-negative-1 to -4, commits cefa2ac and a37a331). It
+  does end not equivalent on a gate near the AHB read data in each
+  revision (full-9, commit 7b67bd1, doc/verification.rst, section 9.6).
 - With the design's own testbench alone, the mutant draws of seeds 1 and 3
-  stay below the 85% bar (24 and 25 of 30, runs mut-own-2 and -3); no
-  survivor can be seen at the ports. The default draw passes (28 of 30,
-  16 of 20). The clock gate bench, which kills the held-open gate
-  mutants, reaches inside the design and so runs outside sign-off (`make
-  gate-bench`, in CI).
+  stay below the 85% bar (24 and 25 of 30, runs mut-own-2 and -3 in the
+  working tree of commit 2ce6e43); no survivor can be seen at the ports.
+  The default draw passes (28 of 30, 16 of 20, mut-own-1, same tree). The
+  clock gate bench, which kills the held-open gate mutants, reaches inside
+  the design and so runs outside sign-off (`make gate-bench`, in CI).
 - Crosstalk is not checked by sign-off. The layout tool's repair estimates
   that switching neighbours could move one net of the core reset tree
   (net29349, a 150 um Metal5 hop between two buffers) by 0.62 of the
-  supply in the base and 0.63 in the saturation revision; this was not
-  checked with another tool (doc/integration.rst, section 10).
+  supply in the base and 0.63 in the saturation revision (stage logs of
+  the layouts of commit 7b67bd1); this was not checked with another tool
+  (doc/integration.rst, section 10).
 - The 1.1 clock tree is about 0.8 ns later than 1.0's on the final
   layouts. Without the spare stage it returns to 1.0's (3.613 against
-  3.548 ns at the tree stage, run cts-nospare-2); the spare cells act by
-  standing in the rows while the tree is built, and no single group is the
-  cause (runs/clock_tree_1_1.rst). Port skew is 0.423 ns, within 0.5 ns.
-  The base layers are frozen, so nothing changes in this release. The runs
-  used a make switch for the spare stage that is not committed, since it
-  would rebuild the frozen base's stages.
+  3.548 ns at the tree stage, run cts-nospare-2, a clone of main with an
+  uncommitted spare-stage switch); the spare cells act by standing in the
+  rows while the tree is built, and no single group is the cause
+  (runs/clock_tree_1_1.rst). Port skew is 0.423 ns (full-9), within 0.5
+  ns. The base layers are frozen, so nothing changes in this release. The
+  runs used a make switch for the spare stage that is not committed, since
+  it would rebuild the frozen base's stages.
 
 The RTL has not changed since commit 40ec72a; release 1.2 changes it only
 through eco/small/rtl.patch and the saturation revision through
@@ -190,7 +193,7 @@ The test command is `make ci`. It runs:
   core that never acknowledges.
 
 Outside CI, `make signoff` builds the three revisions from synthesis to GDS,
-runs the whole sign-off on each, side by side, and then the project's own
+runs the whole sign-off on each, two at a time, and then the project's own
 checks on each final layout: `make clock-report` (insertion delay, skew and
 SRAM clock lead at each corner), `make check-pins`, `make views` and `make
 check-views`, the scan flush and the four-state reset run on each final
@@ -203,8 +206,9 @@ layout fails unless every spare cell stands fixed and tied, or is listed
 as used. `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv;
 the release bars (`signoff run CONFIG --release`) run apart, since the
 command refuses them together with `--record`. Three runs side by side
-need about 35 GB of memory; on this machine a fourth heavy job beside them
-ran it out.
+with the crossing proof ran this 48 GB machine out of memory twice (full-8
+and full-9), so the saturation revision's run starts when the base's
+ends.
 
 ## Hand-off
 
