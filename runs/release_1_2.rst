@@ -215,5 +215,6 @@ The latch-up rules were not run again (README, open items).
 
 ``.ci/run`` passed from a clean clone of commit 6487bb8 with an empty home
 (run ci-16, 11 steps in 13 min 31 s, beside the release runs of ipe_eco
-and ipe_metal).
+and ipe_metal), and from a clean clone of commit 745d241 (run ci-17, 11
+steps in 13 min 13 s).
 

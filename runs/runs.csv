@@ -74,3 +74,4 @@ release-ipe-2,2026-12-23,5661271,signoff run signoff/ipe.toml --release: SIGNOFF
 release-eco-1,2026-12-23,6487bb8,signoff run signoff/ipe_eco.toml --release: SIGNOFF PASS ipe_eco (31 passed with the record),+0.448,,+0.116,,0,,,,runs/release_1_2.rst
 ci-16,2026-12-23,6487bb8,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 13 min 31 s beside two sign-off runs,,,,,,,,,runs/release_1_2.rst
 release-metal-1,2026-12-23,6487bb8,signoff run signoff/ipe_metal.toml --release: SIGNOFF FAIL ipe_metal (30 passed; electrical: the load limit open item fails at a release),+0.451,,+0.116,,0,,,,runs/release_1_2.rst
+ci-17,2026-12-23,745d241,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 13 min 13 s,,,,,,,,,runs/release_1_2.rst

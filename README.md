@@ -46,8 +46,8 @@ commit 5661271, release-eco-1 and release-metal-1 on commit 6487bb8, which
 adds the saturation revision's recorded figures (the layouts and
 configurations are those of 7b67bd1). `.ci/run` (`make ci`) passed from a
 clean clone of commit 6487bb8 with an empty home (run ci-16, 11 steps in
-13 min 31 s, beside two sign-off runs); the commits after it change the
-README and run records only.
+13 min 31 s, beside two sign-off runs) and of commit 745d241 (run ci-17,
+11 steps in 13 min 13 s); the commit after it records that run only.
 
 - signoff/ipe.toml, the 1.1 base layers that every revision starts from:
   SIGNOFF PASS, 29 checks passed (full-9); at the release bars SIGNOFF
