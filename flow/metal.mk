@@ -79,7 +79,23 @@ $(METAL_DELTA)/synth.v: $(METAL_DELTA)/synth.sum
 # The change starts from the base's routed database. No cell is added,
 # moved or resized: the delta's cells are spares, joined in metal.
 METAL_BASE   := $(BUILD)/13_final
-METAL_ENV    = CORNERS="slow fast" BASE_RECORD=$(METAL_BUILD)/1_spares.base
+METAL_ENV    = CORNERS="slow fast" BASE_RECORD=$(METAL_BUILD)/1_spares.base \
+               METAL_LONG_LAYERS="$(METAL_LONG_LAYERS)" METAL_LONG_UM=$(METAL_LONG_UM)
+
+# Layers of the long nets. Empty, as release 1.2 is built: every touched net
+# stays on Metal2 to Metal4, below the grid's layers. Run metal-m5-1 took
+# METAL_LONG_LAYERS=Metal4-Metal5 in a build folder of its own
+# (METAL_BUILD=build/metal_m5), which left the load limit broken
+# (runs/metal_change_1_2.rst, section 4). The setting is an input of the
+# stages' sums.
+METAL_LONG_LAYERS ?=
+METAL_LONG_UM     ?= 150
+METAL_LAYERS_FILE := $(METAL_BUILD)/long_layers.txt
+
+$(METAL_LAYERS_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo "long nets: layers '$(METAL_LONG_LAYERS)', pins spanning over $(METAL_LONG_UM) um" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 METAL_COMMON := $(FLOW_COMMON) flow/eco_report.tcl $(METAL_VIEWS) $(METAL_FAST)
 METAL_FINAL  := $(METAL_BUILD)/final
 
@@ -87,18 +103,18 @@ metal-layout: $(METAL_FINAL).odb
 metal-gds:    $(METAL_FINAL).gds
 
 # Spares joined by the delta and global route of the touched nets
-$(METAL_BUILD)/1_spares.sum: $(METAL_BASE).odb $(METAL_DELTA)/synth.v $(SMALL_HOOKS) flow/metal_eco.tcl $(METAL_COMMON) FORCE
+$(METAL_BUILD)/1_spares.sum: $(METAL_BASE).odb $(METAL_DELTA)/synth.v $(SMALL_HOOKS) flow/metal_eco.tcl $(METAL_LAYERS_FILE) $(METAL_COMMON) FORCE
 	$(input_sum)
 $(METAL_BUILD)/1_spares.odb: $(METAL_BUILD)/1_spares.sum
 	$(METAL_ENV) DELTA_NETLIST=$(METAL_DELTA)/synth.v HOOKS=$(SMALL_HOOKS) \
 	    $(call layout_stage,flow/metal_eco.tcl,$(METAL_BASE).odb)
 
 # Detailed route of the touched nets, the others held
-$(METAL_BUILD)/2_route.sum: $(METAL_BUILD)/1_spares.odb flow/metal_route.tcl $(METAL_COMMON) FORCE
+$(METAL_BUILD)/2_route.sum: $(METAL_BUILD)/1_spares.odb flow/metal_route.tcl $(METAL_LAYERS_FILE) $(METAL_COMMON) FORCE
 	$(input_sum)
 $(METAL_BUILD)/2_route.odb: $(METAL_BUILD)/2_route.sum
 	$(METAL_ENV) GUIDES=$(METAL_BUILD)/1_spares.guide TOUCHED_NETS=$(METAL_BUILD)/1_spares.nets \
-	    RELEASED_NETS=$(METAL_BUILD)/1_spares.released \
+	    RELEASED_NETS=$(METAL_BUILD)/1_spares.released LONG_NETS=$(METAL_BUILD)/1_spares.long \
 	    $(call layout_stage,flow/metal_route.tcl,$(METAL_BUILD)/1_spares.odb)
 
 # Final views

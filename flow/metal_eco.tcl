@@ -383,15 +383,62 @@ puts "metal_eco: [llength $used] spares used for [dict size $delta_cells] delta 
 # Global route of the touched nets
 # ------------------------------------------------------------------------------
 # The touched nets lose their old wires and are routed below the supply
-# grid's layers.
+# grid's layers. With METAL_LONG_LAYERS set, nets whose pins span more than
+# METAL_LONG_UM (half the perimeter of their box) take those layers
+# instead; release 1.2 leaves it empty, and run metal-m5-1 set Metal4-Metal5
+# (runs/metal_change_1_2.rst, section 4).
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
+
+proc pin_span {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {($width + $height) / double($dbu)}]
+}
+
+proc sta_nets {names} {
+    lmap name $names { get_nets [string map {[ \\[ ] \\]} [string map {\\ {}} $name]] }
+}
+
 set metal_signal_layers Metal2-Metal4
-set names [lmap net [dict values $touched] { $net getName }]
-hook_net_layers $metal_signal_layers [lmap name $names { get_nets [string map {[ \\[ ] \\]} [string map {\\ {}} $name]] }]
+set long_layers $::env(METAL_LONG_LAYERS)
+set names       [lmap net [dict values $touched] { $net getName }]
+set long_names  {}
+set short_names {}
+foreach net [dict values $touched] {
+    if {$long_layers ne "" && [pin_span $net] > $::env(METAL_LONG_UM)} {
+        lappend long_names [$net getName]
+    } else {
+        lappend short_names [$net getName]
+    }
+}
+hook_net_layers $metal_signal_layers [sta_nets $short_names]
+if {[llength $long_names] > 0} {
+    hook_net_layers $long_layers [sta_nets $long_names]
+    puts "metal_eco: [llength $long_names] nets over $::env(METAL_LONG_UM) um on $long_layers"
+}
+set long_file [open $::env(CHECKPOINT_OUT).long w]
+puts -nonewline $long_file [join [lsort $long_names] "\n"]
+close $long_file
 global_route -end_incremental
 write_guides $::env(CHECKPOINT_OUT).guide
 

@@ -60,7 +60,17 @@ puts "metal_route: [dict size $touched] nets to route, [dict size $released] fre
 proc sta_net {name} {
     get_nets [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
 }
-hook_net_layers Metal2-Metal4 [lmap name [dict keys $touched] { sta_net $name }]
+# Nets that the spare stage gave other layers (METAL_LONG_LAYERS) keep them.
+set long [dict create]
+foreach name [split [string trim [read [open $::env(LONG_NETS)]]] "\n"] {
+    if {$name ne ""} {
+        dict set long $name 1
+    }
+}
+hook_net_layers Metal2-Metal4 [lmap name [dict keys $touched] { if {[dict exists $long $name]} continue; sta_net $name }]
+if {[dict size $long] > 0} {
+    hook_net_layers $::env(METAL_LONG_LAYERS) [lmap name [dict keys $long] { sta_net $name }]
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route

@@ -4,7 +4,12 @@
 
 include = ["signoff/ipe.limits.toml", "signoff/ipe_power_sources.toml", "signoff/ipe_common.toml"]
 
-design = "build/metal/src/design.json"
+design = "$metal/src/design.json"
+
+# The build folder of the change; a trial build of flow/metal.mk in a folder
+# of its own is judged with -D metal=FOLDER (run metal-m5-1).
+[vars]
+metal = "build/metal"
 
 # ---------------------------------------------------------------------------
 # Build results
@@ -12,9 +17,9 @@ design = "build/metal/src/design.json"
 # The netlist is the patched RTL synthesized anew, so that equiv proves the
 # changed layout against the changed function.
 [files]
-synth = "build/metal/synth.v"
-def   = "build/metal/final.def"
-gds   = "build/metal/final.gds"
+synth = "$metal/synth.v"
+def   = "$metal/final.def"
+gds   = "$metal/final.gds"
 
 # ---------------------------------------------------------------------------
 # Design rule decks
