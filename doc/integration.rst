@@ -649,7 +649,9 @@ flip-flop; every other group is untouched. The group stands 326 um from
 the record register and about 440 um from the held event registers, so
 the change's inputs are long wires on weak drivers, and eleven of them
 break the design's 64 fF load limit (119 fF worst). A change in metal can
-add no buffer, so this stays open for release 1.2. A later base release
+add no buffer, and routes with triple spacing and on Metal4 and Metal5
+(101 fF worst, and two more masks) missed it too, so this stays open for
+release 1.2. A later base release
 would place a spare group beside the record register.
 
 The saturation revision takes no further spare: it is built by its own ECO

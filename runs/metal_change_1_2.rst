@@ -152,8 +152,8 @@ registers: the groups stand at unit anchors, and the parameters group's
 anchor is the median of the parameter unit's registers, which lie west of
 the record register. The item stays open in signoff/pending.
 
-No third route was tried, for the reason below, read from the committed
-layout (the DEF's routes and the flow's SPEF at nominal extraction):
+The bound below was read from the committed layout (the DEF's routes and
+the flow's SPEF at nominal extraction):
 
 .. list-table:: The change's input wires in release 1.2
    :header-rows: 1
@@ -185,10 +185,88 @@ note says, and adds the pins: 119.2 fF on npix_held[5] is 1.12 times
 96.3 fF of wire and about 11 fF of pins. A driver may so carry about 47 fF
 of wire at nominal extraction, of which the base's own wire takes 6 to
 16 fF. The shortest path from the registers to the group is about 440 um,
-so the new wire would need under about 0.09 fF/um, on Metal2 to Metal4,
-since Metal5 and TopMetal1 carry the held grid. Spacing alone removes only the coupling to neighbours, and the
-triple-spacing route above stayed over the limit; the cause is the distance
-from the spares, which the base layers fix.
+so the new wire would need under about 0.09 fF/um on Metal2 to Metal4.
+Spacing alone removes only the coupling to neighbours, and the
+triple-spacing route above stayed over the limit.
+
+Third route: Metal5 (run metal-m5-1)
+------------------------------------
+
+Only Metal5 comes near that figure: the platform's correlated wire
+capacitance is 0.086 fF/um on Metal5 against 0.166 to 0.183 on Metal2 to
+Metal4. Metal5 carries the grid and is held by the specification of this
+change, so a route there changes two more masks (Metal5 and Via4); it was
+tried to learn whether the limit can be met in metal at all. The stages of
+flow/metal.mk take a range of layers for the touched nets whose pins span
+more than a length (``METAL_LONG_LAYERS``, ``METAL_LONG_UM``, empty and
+150 um by default, where nothing changes: the default build gives the same
+DEF, sha256 961d71a1...). The run was built in a folder of its own and
+judged with the change's configuration pointed at it:
+
+.. code-block:: text
+
+   make metal-gds metal-sources metal-synth METAL_BUILD=build/metal_m5 METAL_LONG_LAYERS=Metal4-Metal5
+   signoff run signoff/ipe_metal.toml -D metal=build/metal_m5 --only electrical,frozen --out build/so-metal-m5
+
+14 nets of over 150 um took Metal4 and Metal5 (the eleven npix_held
+nets, record_load, the flag's output and the present next state of bit
+42); the route ended with 0 markers and 0 antenna violations, and 35 nets
+routed anew. A route on Metal5 alone (same stages, a scratch copy) gave
+617 to 669 um of Metal5 with wrong-way jogs and no gain (94 to 101 fF
+nominal), so the range kept Metal4 for the vertical runs.
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 11 pins over; worst
+       u_parameters.npix_held[7]$_DFFE_PN0P_/Q 101 fF (at most 64),
+       u_parameters.npix_held[10]$_DFFE_PN0P_/Q 94.06 fF (at most 64)
+   fail layer/Metal5: 14 changes
+   fail layer/Via4: 14 changes
+
+.. list-table:: The change's input wires routed on Metal4 and Metal5 (metal-m5-1)
+   :header-rows: 1
+
+   * - Net
+     - Metal4
+     - Metal5
+     - Capacitance, nominal
+     - Plain route (release 1.2)
+   * - u_parameters.npix_held[0]
+     - 153 um
+     - 158 um
+     - 51.0 fF
+     - 58.2 fF
+   * - u_parameters.npix_held[5]
+     - 168 um
+     - 347 um
+     - 63.9 fF
+     - 96.3 fF
+   * - u_parameters.npix_held[7]
+     - 214 um
+     - 341 um
+     - 80.2 fF
+     - 86.0 fF
+   * - u_parameters.npix_held[10]
+     - 210 um
+     - 325 um
+     - 74.2 fF
+     - 83.7 fF
+
+A least-squares fit over the eleven nets gives about 0.07 to 0.09 fF/um
+on Metal5 and 0.16 to 0.22 on Metal4, with about 18 fF in the pins' stubs,
+vias and the base's own wire. Metal5 runs east to west only, so the 140 to
+214 um that each net must climb north or south stays on Metal4 (or on
+TopMetal1, which carries the grid's straps), and that alone takes most of
+the 47 fF. The limit is missed by 37 fF at worst, against 55 fF with the
+plain route. The route was not kept: it still breaks the limit and would
+change the held Metal5 and Via4 masks.
+
+Three routes of different kind have so missed the limit: the plain route
+on Metal2 to Metal4 (119.2 fF), triple spacing on Metal3 and Metal4 (54 to
+91 fF nominal) and Metal4 with Metal5 (101 fF). The cause is the distance
+from the spares, which the base layers fix; the item stays open in
+signoff/pending with the plain route's figure, which is the layout of
+release 1.2.
 
 A later base release would place a spare group beside the record register
 and the held event registers, with a few more buffers, so that such a
@@ -223,7 +301,8 @@ are in runs/release_1_2.rst.
 6 Not done
 ==========
 
-- No route with Metal5 was tried, since the grid's layers are held.
+- No route on TopMetal1 was tried: it carries the grid's straps and is
+  held.
 - The extra DRC rules were not run on the 1.2 GDS; its front-end layers
   are those of 1.1 by the mask report, and the extra rules on the 1.1 base
   GDS are recorded in runs/drc_extra.rst.

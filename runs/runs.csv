@@ -64,7 +64,7 @@ drc-extra-6,2026-12-23,749f8ff (DEF of full-7),DRC with the kit's extra rules on
 full-8,2026-12-23,4bd4527,make signoff SIGNOFF_ARGS=--record (three configurations side by side): ipe SIGNOFF PASS (28); ipe_metal SIGNOFF OPEN (28 passed; electrical open); ipe_eco stopped by lack of memory; own checks pass,+0.452,,+0.116,,0,,,,runs/release_1_2.rst
 ci-13,2026-12-23,2f0fd25,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 15 min 25 s with three sign-off runs beside it,,,,,,,,,README.md
 full-8-eco,2026-12-23,dc53bf5,signoff run signoff/ipe_eco.toml --record alone: SIGNOFF OPEN (28 passed; goals open: 263 cells added against 250),+0.448,,+0.116,,0,,,,runs/release_1_2.rst
-release-ipe-1,2026-12-23,dc53bf5,signoff run signoff/ipe.toml --release: SIGNOFF PASS ipe (29 passed, record included),+0.452,,+0.116,,0,,,,runs/release_1_2.rst
+release-ipe-1,2026-12-23,dc53bf5,signoff run signoff/ipe.toml --release: SIGNOFF PASS ipe (29 passed with the record),+0.452,,+0.116,,0,,,,runs/release_1_2.rst
 full-8-try,2026-12-23,75f0254,make signoff SIGNOFF_ARGS="--release --record": SIGNOFF ERROR on all three (a release cannot also record),,,,,,,,,runs/release_1_2.rst
 ci-14,2026-12-23,d383eda,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 12 min 8 s,,,,,,,,,runs/release_1_2.rst
 eco-move-1,2026-12-23,7b67bd1,saturation revision on release 1.2 with the 12 used spares moved beside their registers: 233 cells added and 12 moved (263 and 0 before); partial sign-off (frozen electrical slack placement routing antenna) pass,+0.448,,+0.116,,0,,,,runs/metal_change_1_2.rst
@@ -75,3 +75,4 @@ release-eco-1,2026-12-23,6487bb8,signoff run signoff/ipe_eco.toml --release: SIG
 ci-16,2026-12-23,6487bb8,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 13 min 31 s beside two sign-off runs,,,,,,,,,runs/release_1_2.rst
 release-metal-1,2026-12-23,6487bb8,signoff run signoff/ipe_metal.toml --release: SIGNOFF FAIL ipe_metal (30 passed; electrical: the load limit open item fails at a release),+0.451,,+0.116,,0,,,,runs/release_1_2.rst
 ci-17,2026-12-23,745d241,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 13 min 13 s,,,,,,,,,runs/release_1_2.rst
+metal-m5-1,2026-12-23,690f4d6,release 1.2 route of the 14 nets over 150 um on Metal4 and Metal5 (METAL_LONG_LAYERS=Metal4-Metal5 in build/metal_m5) judged by signoff --only electrical frozen: capacitance 11 pins over (101 fF worst on npix_held[7]); frozen fails on Metal5 and Via4 (14 changes each) as a route there must; 0 router markers; not kept,,,,,0,,,,runs/metal_change_1_2.rst

@@ -91,12 +91,15 @@ Open items and known weaknesses:
   register outputs and one inverter (119.2 fF worst, run full-9, commit
   7b67bd1). The parameters spare group, the nearest, lies 326 um from the
   record register and about 440 um from those registers, and a change in
-  metal can add no buffer. A route with triple spacing on Metal3 and
-  Metal4 left 54 to 91 fF at nominal extraction (run metal-spacing-1,
-  trial scripts on commit 75687d8). Below Metal5 the new wires would need
-  under about 0.09 fF/um, where the routed ones of commit 7b67bd1 measure
-  0.15 to 0.18, so no third route was tried. A later base release would
-  place a spare group by the record register (runs/metal_change_1_2.rst).
+  metal can add no buffer. Three routes of different kind missed the
+  limit: the plain route on Metal2 to Metal4 (above), triple spacing on
+  Metal3 and Metal4 (54 to 91 fF at nominal extraction, run
+  metal-spacing-1, trial scripts on commit 75687d8) and Metal4 with Metal5
+  (101 fF worst, run metal-m5-1, commit 690f4d6), which would also change
+  the held Metal5 and Via4 masks. A driver may carry about 47 fF of wire at
+  nominal extraction; each wire's 140 to 214 um north or south on Metal4
+  takes most of that alone. A later base release would place a spare
+  group by the record register (runs/metal_change_1_2.rst, section 4).
 - The kit's latch-up rules LU.c and LU.c1 have not been checked on the 1.1
   GDS, whose front-end layers release 1.2 keeps (mask report). Run
   drc-extra-6 (commit 749f8ff) on the 1.1 base GDS found no marker in
