@@ -218,3 +218,27 @@ The latch-up rules were not run again (README, open items).
 and ipe_metal), and from a clean clone of commit 745d241 (run ci-17, 11
 steps in 13 min 13 s).
 
+6 Runs on commit 690f4d6 and later
+==================================
+
+The layouts were built again from a clean build folder at commit 2cf375b
+and judged in part; no whole sign-off run was made, since the extra DRC
+run drc-extra-7 (runs/drc_extra.rst, section 5) had the machine to itself
+apart from the short runs below.
+
+- The base DEF has sha256 eaa061ff..., that of full-7 and so of the 1.1
+  base that full-9 judged. Release 1.2's DEF came out the same at 4 and at
+  8 threads (sha256 961d71a1...), and again after commit 690f4d6, whose
+  stage option is empty by default. The saturation revision's stages gave
+  the figures of full-9-eco's layout (233 cells added, 12 moved, 744 nets
+  routed anew in the flow). The figures of full-9 and full-9-eco therefore
+  stand for these layouts.
+- Run metal-m5-1 (commit 690f4d6): release 1.2 routed with Metal4 and
+  Metal5 for its long nets, ``signoff run signoff/ipe_metal.toml -D
+  metal=build/metal_m5 --only electrical,frozen -j 2``: electrical open
+  with 11 pins over the 64 fF limit (101 fF worst), frozen failed on
+  Metal5 and Via4 (14 changes each); not kept (runs/metal_change_1_2.rst,
+  section 4).
+- ``.ci/run`` passed from a clean clone of commit 0246f02 with an empty
+  home (run ci-18, 11 steps in 11 min 36 s, beside drc-extra-7).
+

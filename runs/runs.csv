@@ -76,3 +76,4 @@ ci-16,2026-12-23,6487bb8,make ci from a clean clone with an empty home (.ci/run)
 release-metal-1,2026-12-23,6487bb8,signoff run signoff/ipe_metal.toml --release: SIGNOFF FAIL ipe_metal (30 passed; electrical: the load limit open item fails at a release),+0.451,,+0.116,,0,,,,runs/release_1_2.rst
 ci-17,2026-12-23,745d241,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 13 min 13 s,,,,,,,,,runs/release_1_2.rst
 metal-m5-1,2026-12-23,690f4d6,release 1.2 route of the 14 nets over 150 um on Metal4 and Metal5 (METAL_LONG_LAYERS=Metal4-Metal5 in build/metal_m5) judged by signoff --only electrical frozen: capacitance 11 pins over (101 fF worst on npix_held[7]); frozen fails on Metal5 and Via4 (14 changes each) as a route there must; 0 router markers; not kept,,,,,0,,,,runs/metal_change_1_2.rst
+ci-18,2026-12-23,0246f02,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 11 min 36 s beside the extra DRC run drc-extra-7,,,,,,,,,runs/release_1_2.rst
