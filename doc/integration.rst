@@ -643,8 +643,9 @@ lengths and order. Every clock leaf of the base keeps at least one free
 load under the kit's fanout limit of 8, 2,263 free loads in all, for a
 register that a change adds or moves to another leaf.
 
-Release 1.2 uses 12 of the parameters group's 26 logic spares (five NOR2,
-two NAND2, two A21OI, one AND2, one OR2 and one inverter) and no spare
+Release 1.2 uses 12 of the parameters group's 26 logic spares (four NOR2,
+two NAND2, two A21OI, one AND2, one OR2 and two inverters; the OR2 and one
+inverter stand for a fifth NOR2, which the group lacked) and no spare
 flip-flop; every other group is untouched. The group stands 326 um from
 the record register and about 440 um from the held event registers, so
 the change's inputs are long wires on weak drivers, and eleven of them

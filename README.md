@@ -169,6 +169,17 @@ The figures come from run full-9 (commit 7b67bd1) for the 1.1 base and release 1
 | Crossing proof | safety, delivery, cover | all three pass (delivery 82 s in full-9); fails on a dropped acknowledge | same crossing RTL | same crossing RTL | met |
 | Equivalence to the patched RTL | proved | | EQUIVALENT in 16 s (full-9) | EQUIVALENT in 21 s (full-9) | met |
 
+Spare cells by group, read from the base DEF and from the list of used
+spares that release 1.2's spare stage writes (build/metal/1_spares.spares):
+
+| Group | Logic spares | Scan flops | Tie cells | Used by release 1.2 | Left |
+|---|---|---|---|---|---|
+| parameters | 26 | 4 | 8 | 12 logic (four NOR2, two NAND2, two A21OI, one AND2, one OR2, two inverters) | 14 logic, 4 flops |
+| ahb, cleaning, moments, pixel_table | 26 each | 4 each | 8 each | none | all |
+| neighbor_w0, neighbor_w1, neighbor_w2 | 26 each | 4 each | 8 each | none | all |
+| sample_w0, sample_w1, sample_w2 | 26 each | 4 each | 8 each | none | all |
+| All 11 groups | 286 | 44 | 88 | 12 | 274 logic, 44 flops |
+
 ## Tests
 
 The test command is `make ci`. It runs:
