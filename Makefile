@@ -30,6 +30,7 @@ include flow/eco.mk
 include tests/eco_bench.mk
 include tests/metal_bench.mk
 include flow/mask.mk
+include flow/latchup.mk
 include flow/negative.mk
 
 .DELETE_ON_ERROR:
@@ -212,8 +213,10 @@ ECO_SIGNOFF  := signoff/ipe_eco.toml
 # insertion, skew and SRAM lead, pin order, the hand-off views and their
 # check, the scan flush and the four-state reset run, each change's
 # equivalence proof and the proof that must find a swapped gate, the mask
-# report of release 1.2 and its fault, each change's runs against the base
-# and the pixel-table tests. Each is run even when an earlier one fails. The
+# report of release 1.2 and its fault, the kit's latch-up rules in tiles on
+# the base's GDS (whose front-end layers release 1.2 keeps) and the
+# saturation revision's, with their fault, each change's runs against the
+# base and the pixel-table tests. Each is run even when an earlier one fails. The
 # crossing proof runs beside all of them, and its mutant after it.
 signoff: $(FINAL).gds $(POWER_SOURCES) $(METAL_FINAL).gds $(METAL_SOURCES)/design.json $(ECO_FINAL).gds $(ECO_SOURCES)/design.json
 	@status=0; \
@@ -241,6 +244,9 @@ signoff: $(FINAL).gds $(POWER_SOURCES) $(METAL_FINAL).gds $(METAL_SOURCES)/desig
 	$(MAKE) equivalence-negative REVISION=eco || status=1; \
 	$(MAKE) mask-report || status=1; \
 	$(MAKE) mask-report-fault || status=1; \
+	$(MAKE) drc-latchup || status=1; \
+	$(MAKE) drc-latchup LATCHUP_GDS=$(ECO_FINAL).gds LATCHUP_DIR=$(ECO_BUILD)/latchup || status=1; \
+	$(MAKE) drc-latchup-fault || status=1; \
 	$(MAKE) metal-model || status=1; \
 	$(MAKE) metal-bench-on-base || status=1; \
 	$(MAKE) eco-bench-on-base || status=1; \
