@@ -671,9 +671,13 @@ corners. The following are not checked by the block, or are open in it.
   in the chip's straps and vias.
 - The kit's extra DRC rules in the signed-off runs. The sign-off runs the
   kit's main rules only, as the sign-off command provides for IHP blocks of
-  over 10,000 cells. The extra rules are run apart on each revision's final
-  GDS, with three times the usual time-out; the README gives their result
-  for release 1.1.
+  over 10,000 cells. The extra rules are run apart on the base's final
+  GDS, with three times the usual time-out; the README gives their result.
+  The command's latch-up group (LU.c and LU.c1) has not ended on the 1.1
+  GDS in any run; the project's own run of those two rules of the kit's
+  deck, in tiles, found no marker on the base's GDS, whose front-end
+  layers release 1.2 keeps, nor on the saturation revision's. The other
+  extra rules were not run on the saturation revision's GDS.
 - Scan paths through the timing models, which describe the functional mode
   only. Scan paths are timed flat, from the netlist, the parasitics and the
   shift-mode constraints.

@@ -180,3 +180,84 @@ The latch-up group started at 13:08 and was stopped unfinished at 17:59,
 after 291 minutes, to free memory for the release's sign-off runs before
 the session's results had to land; it would have needed about seven hours.
 LU.c and LU.c1 stay unchecked on the 1.1 GDS, and so on release 1.2's.
+
+5 Fourth run on the 1.1 base (drc-extra-7)
+==========================================
+
+Run drc-extra-7 (``signoff run signoff/ipe_drc_extra.toml --only drc -j 4
+--out build/drc_extra_base``) started at 22:43, on the GDS streamed from
+the base DEF rebuilt from commit 2cf375b, whose sha256 (eaa061ff...) is
+that of full-7. After its comparison of GDS and database the rule groups
+started at 23:00. No other sign-off run went beside it. Beside it ran
+short builds of release 1.2 and the saturation revision (4 to 8 threads,
+a few minutes each), two sign-off runs of the electrical and frozen
+checks on a trial layout (2 jobs, 7 minutes each), one CI run (11
+minutes) and the own latch-up runs of section 6. The one-minute load
+stayed near 5 to 7 of 15 cores, with peaks of about 12; the latch-up
+group kept its core at 99 to 100% throughout.
+
+.. list-table:: Extra rule groups, drc-extra-7
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - main rules (front, back, wells)
+     - 0 markers, all three ended by 00:16
+   * - extra 1, 2, 3, 5
+     - 0 markers, ended between 23:32 and 23:54
+   * - extra 0 (front-end rules)
+     - running at 02:20, when this was written
+   * - extra 4 (LU.c, LU.c1)
+     - running at 02:20, when this was written
+
+The command's script for the latch-up group (drc/extra4.log.cmd) runs the
+kit's deck flat (``run_mode=flat``) on one thread.
+
+6 The latch-up rules in tiles (own check)
+=========================================
+
+``make drc-latchup`` (flow/latchup.mk, commit 495180d) runs the same two
+rules outside sign-off. tests/drc/latchup_deck.py cuts a run-time deck,
+outside the repository, from the kit's maximal deck: its set-up, the 29
+of its 573 layer derivations that LU.c and LU.c1 need (found by name,
+transitively), and the two rules, all in the kit's text. KLayout runs it
+flat in tiles of 300 um with borders of 15 um (more than twice the rules'
+reach of 6 um) on 6 threads. The kit's SRAM macros are deleted from a
+copy of the GDS first (tests/drc/strip_macros.py), since sign-off takes
+them as right and its own checked GDS holds no macro cell either. The
+check fails unless the run ends with its closing line and a marker
+database that holds both rules and no marker.
+
+.. list-table:: Own latch-up runs
+   :header-rows: 1
+
+   * - Run
+     - GDS
+     - Result
+   * - lu-tiles-1
+     - 1.1 base (DEF sha256 eaa061ff...), whose front-end layers release
+       1.2 keeps
+     - 0 markers (LU.c 0, LU.c1 0), 994 s
+   * - lu-tiles-eco-1
+     - saturation revision on release 1.2 (DEF sha256 4c28bd2c...)
+     - 0 markers (LU.c 0, LU.c1 0), 1,010 s
+   * - lu-fault-1
+     - tests/drc/latchup_fault.py: a PMOS whose source abuts an N+ tie
+       of 17 um with no contact of its own
+     - fails as it must: LU.c 1 marker in the layout's tiles, 3 in tiles
+       of 5 um whose borders cut the tie; LU.c1 0
+   * - lu-deep-1
+     - 1.1 base with the SRAM macros, KLayout's deep mode, 4 threads
+     - stopped after 63 minutes: the macros' own cells are not the
+       project's to check, as above
+   * - lu-deep-2
+     - 1.1 base without the macros, deep mode, 4 threads
+     - stopped unfinished after 73 minutes, once a tiled trial of the
+       same deck (without its log lines) had ended in 15 minutes with 0
+       markers
+
+A first run through make wrote no marker database, because KLayout
+writes it only to an absolute path; the judge failed it ("no readable
+marker database"), and the make target now passes absolute paths. The
+runs are no sign-off: they stand in for the latch-up group while it stays
+open, as signoff/pending says.

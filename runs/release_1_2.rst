@@ -231,8 +231,12 @@ apart from the short runs below.
   8 threads (sha256 961d71a1...), and again after commit 690f4d6, whose
   stage option is empty by default. The saturation revision's stages gave
   the figures of full-9-eco's layout (233 cells added, 12 moved, 744 nets
-  routed anew in the flow). The figures of full-9 and full-9-eco therefore
-  stand for these layouts.
+  routed anew in the flow). Release 1.2 and the saturation revision were
+  so built by the scripts of 7b67bd1 (or, for release 1.2, by those of
+  690f4d6 with the same DEF) on the same base DEF; their files' sums were
+  not recorded in full-9, so that they are the same files as full-9
+  judged is inferred from the flow giving one DEF at 4 and 8 threads, not
+  compared.
 - Run metal-m5-1 (commit 690f4d6): release 1.2 routed with Metal4 and
   Metal5 for its long nets, ``signoff run signoff/ipe_metal.toml -D
   metal=build/metal_m5 --only electrical,frozen -j 2``: electrical open

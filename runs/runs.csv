@@ -77,3 +77,6 @@ release-metal-1,2026-12-23,6487bb8,signoff run signoff/ipe_metal.toml --release:
 ci-17,2026-12-23,745d241,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 13 min 13 s,,,,,,,,,runs/release_1_2.rst
 metal-m5-1,2026-12-23,690f4d6,release 1.2 route of the 14 nets over 150 um on Metal4 and Metal5 (METAL_LONG_LAYERS=Metal4-Metal5 in build/metal_m5) judged by signoff --only electrical frozen: capacitance 11 pins over (101 fF worst on npix_held[7]); frozen fails on Metal5 and Via4 (14 changes each) as a route there must; 0 router markers; not kept,,,,,0,,,,runs/metal_change_1_2.rst
 ci-18,2026-12-23,0246f02,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 11 min 36 s beside the extra DRC run drc-extra-7,,,,,,,,,runs/release_1_2.rst
+lu-tiles-1,2026-12-24,495180d,make drc-latchup on the 1.1 base GDS without the SRAM macros: the kit's LU.c and LU.c1 flat in 300 um tiles on 6 threads; 0 markers in 994 s (own check and no sign-off),,,,,0,,,,runs/drc_extra.rst
+lu-tiles-eco-1,2026-12-24,495180d,make drc-latchup on the saturation revision's GDS without the SRAM macros; 0 markers in 1010 s (own check and no sign-off),,,,,0,,,,runs/drc_extra.rst
+lu-fault-1,2026-12-24,495180d,make drc-latchup-fault: a 17 um abutted tie without a contact fails LU.c (1 marker in 300 um tiles and 3 in 5 um tiles; LU.c1 0) as it must,,,,,,,,,runs/drc_extra.rst

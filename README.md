@@ -49,6 +49,18 @@ clean clone of commit 6487bb8 with an empty home (run ci-16, 11 steps in
 13 min 31 s, beside two sign-off runs) and of commit 745d241 (run ci-17,
 11 steps in 13 min 13 s); the commit after it records that run only.
 
+Later commits (690f4d6 on) add a third route for release 1.2's load limit
+(run metal-m5-1, Metal4 with Metal5: 101 fF worst, not kept) and an own
+check of the kit's latch-up rules (`make drc-latchup`: 0 markers on the
+base and on the saturation revision, runs lu-tiles-1 and lu-tiles-eco-1),
+and record the extra DRC run drc-extra-7. The layouts were rebuilt from a
+clean build folder: the base DEF is full-7's and full-9's (sha256
+eaa061ff...), and release 1.2 and the saturation revision came from the
+same scripts on it, with the same stage figures (runs/release_1_2.rst,
+section 6). No whole sign-off run was made on them, since drc-extra-7 was
+to have the machine without other sign-off runs. `.ci/run` passed from a
+clean clone of commit 0246f02 (run ci-18, 11 steps in 11 min 36 s).
+
 - signoff/ipe.toml, the 1.1 base layers that every revision starts from:
   SIGNOFF PASS, 29 checks passed (full-9); at the release bars SIGNOFF
   PASS, 30 checks with the record (run release-ipe-2).
@@ -100,15 +112,20 @@ Open items and known weaknesses:
   nominal extraction; each wire's 140 to 214 um north or south on Metal4
   takes most of that alone. A later base release would place a spare
   group by the record register (runs/metal_change_1_2.rst, section 4).
-- The kit's latch-up rules LU.c and LU.c1 have not been checked on the 1.1
-  GDS, whose front-end layers release 1.2 keeps (mask report). Run
-  drc-extra-6 (commit 749f8ff) on the 1.1 base GDS found no marker in
-  every other group (the front-end group in 219 minutes); the latch-up
-  group was stopped unfinished after 291 minutes (runs/drc_extra.rst), and
-  earlier runs after up to 356 minutes. It was not started again in this
-  release: a run must end before the results land, inside six hours, which
-  is shorter than the longest run that did not finish, and the sign-off
-  runs needed the memory. On the 1.0 base GDS they passed in 276 minutes.
+- Sign-off has not checked the kit's latch-up rules LU.c and LU.c1: the
+  command runs that group flat on one core, and on the 1.1 GDS, whose
+  front-end layers release 1.2 keeps, it has not ended in any run that
+  was stopped, the longest 356 minutes (runs drc-extra-4 and -5); run
+  drc-extra-7, with no other sign-off run beside it, was still running
+  after 190 minutes when this was written; every other
+  extra group found no marker (runs/drc_extra.rst). This stands in
+  signoff/pending as a fault of the command ('tool:'), and an own check
+  stands in for it: `make drc-latchup` runs the same two rules, cut
+  unchanged from the kit's deck, flat in 300 um tiles on 6 threads, and
+  found 0 markers on the 1.1 base GDS in 994 s (run lu-tiles-1) and on the
+  saturation revision's in 1,010 s (run lu-tiles-eco-1), both on commit
+  495180d; its fault, a 17 um abutted tie without a contact, fails LU.c
+  (run lu-fault-1). That check is no sign-off.
 - The equivalence proof has not been seen to end not equivalent on a
   swapped gate in the saturation revision's added logic, which acts only
   in a sweep over 3,000 cycles after reset: it ended undecided in every
@@ -158,7 +175,7 @@ The figures come from run full-9 (commit 7b67bd1) for the 1.1 base and release 1
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | 0 markers | met |
 | Load limit | 64 fF a driver (design SDC) | met | 12 pins over, 119.2 fF worst | met (release 1.2's spares moved beside their registers) | open on 1.2 |
 | LVS | clean | clean | clean | clean | met |
-| DRC, extra rules | no marker | every group but the latch-up rules 0 markers (drc-extra-6); LU.c and LU.c1 unfinished | front-end layers of 1.1 (mask report) | not run | open (latch-up rules) |
+| DRC, extra rules | no marker | every group but the latch-up rules 0 markers (drc-extra-6); LU.c and LU.c1 not ended by sign-off; own tiled run 0 markers (lu-tiles-1) | front-end layers of 1.1 (mask report) | latch-up rules by the own tiled run 0 markers (lu-tiles-eco-1); other extra rules not run | open (latch-up rules in sign-off) |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
 | Cells | about 31,000; a change in metal adds none; the saturation revision at most 250 added and 400 moved | 31,645 at synthesis, 6,897 flops | 0 added, removed, moved or resized; 12 spares used | 233 added, 12 moved (release 1.2's spares) | met |
 | Nets routed anew | reported | | 34 (31 connected by the change, 3 that lay over used spare pins) | 752 against release 1.2 | reported |
@@ -213,7 +230,9 @@ SRAM clock lead at each corner), `make check-pins`, `make views` and `make
 check-views`, the scan flush and the four-state reset run on each final
 netlist, each change's equivalence proof (`make metal-equivalence`, `make
 eco-equivalence`) and the proof that must find a swapped gate (`make
-equivalence-negative`), the mask report and its fault, the small-image and
+equivalence-negative`), the mask report and its fault, the kit's latch-up
+rules in tiles on the base's and the saturation revision's GDS and their
+fault (`make drc-latchup`, `make drc-latchup-fault`), the small-image and
 saturation runs on the 1.1 RTL, which must fail, the pixel-table tests, and
 the crossing proof (`make formal`) and its mutant. The final stage of each
 layout fails unless every spare cell stands fixed and tied, or is listed
