@@ -244,5 +244,7 @@ apart from the short runs below.
   Metal5 and Via4 (14 changes each); not kept (runs/metal_change_1_2.rst,
   section 4).
 - ``.ci/run`` passed from a clean clone of commit 0246f02 with an empty
-  home (run ci-18, 11 steps in 11 min 36 s, beside drc-extra-7).
+  home (run ci-18, 11 steps in 11 min 36 s, beside drc-extra-7), and of
+  commit 6224133, which adds the latch-up check to the Makefile (run ci-19,
+  11 steps in 11 min 32 s, beside drc-extra-7).
 

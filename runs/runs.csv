@@ -80,3 +80,4 @@ ci-18,2026-12-23,0246f02,make ci from a clean clone with an empty home (.ci/run)
 lu-tiles-1,2026-12-24,495180d,make drc-latchup on the 1.1 base GDS without the SRAM macros: the kit's LU.c and LU.c1 flat in 300 um tiles on 6 threads; 0 markers in 994 s (own check and no sign-off),,,,,0,,,,runs/drc_extra.rst
 lu-tiles-eco-1,2026-12-24,495180d,make drc-latchup on the saturation revision's GDS without the SRAM macros; 0 markers in 1010 s (own check and no sign-off),,,,,0,,,,runs/drc_extra.rst
 lu-fault-1,2026-12-24,495180d,make drc-latchup-fault: a 17 um abutted tie without a contact fails LU.c (1 marker in 300 um tiles and 3 in 5 um tiles; LU.c1 0) as it must,,,,,,,,,runs/drc_extra.rst
+ci-19,2026-12-24,6224133,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 11 min 32 s beside the extra DRC run drc-extra-7,,,,,,,,,runs/release_1_2.rst

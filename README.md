@@ -59,7 +59,8 @@ eaa061ff...), and release 1.2 and the saturation revision came from the
 same scripts on it, with the same stage figures (runs/release_1_2.rst,
 section 6). No whole sign-off run was made on them, since drc-extra-7 was
 to have the machine without other sign-off runs. `.ci/run` passed from a
-clean clone of commit 0246f02 (run ci-18, 11 steps in 11 min 36 s).
+clean clone of commit 0246f02 (run ci-18, 11 steps in 11 min 36 s) and
+of commit 6224133 (run ci-19, 11 steps in 11 min 32 s).
 
 - signoff/ipe.toml, the 1.1 base layers that every revision starts from:
   SIGNOFF PASS, 29 checks passed (full-9); at the release bars SIGNOFF
