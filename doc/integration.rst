@@ -703,5 +703,11 @@ corners. The following are not checked by the block, or are open in it.
   the core reset tree between two sg13g2_buf_2 buffers, which switching
   neighbours could move by 0.62 of the supply. The saturation revision's
   repair names the same net at 0.63; release 1.2 leaves it as it is. The
-  estimate was not checked with another tool. A later base release would
-  give that hop a stronger driver or wider spacing.
+  estimate was not checked with another tool. The final SPEF of the base
+  (and of the saturation revision, the same) gives the net 41.6 fF, of
+  which 33.4 fF couple to 32 neighbouring nets and pins, at most 8.2 fF to
+  one (net773). By charge sharing alone, an undriven victim would move by
+  at most 0.20 of the supply for that neighbour and 0.80 for all of them
+  switching together; no analysis with timing windows or the holding
+  strength of the net's driver was made. A later base release would give
+  that hop a stronger driver or wider spacing.
