@@ -206,7 +206,7 @@ group kept its core at 99 to 100% throughout.
    * - extra 1, 2, 3, 5
      - 0 markers, ended between 23:32 and 23:54
    * - extra 0 (front-end rules)
-     - running at 02:20, when this was written
+     - 0 markers (179 rules reported), 256 minutes, ended at 03:16
    * - extra 4 (LU.c, LU.c1)
      - running at 02:20, when this was written
 

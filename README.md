@@ -176,7 +176,7 @@ The figures come from run full-9 (commit 7b67bd1) for the 1.1 base and release 1
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | 0 markers | met |
 | Load limit | 64 fF a driver (design SDC) | met | 12 pins over, 119.2 fF worst | met (release 1.2's spares moved beside their registers) | open on 1.2 |
 | LVS | clean | clean | clean | clean | met |
-| DRC, extra rules | no marker | every group but the latch-up rules 0 markers (drc-extra-6); LU.c and LU.c1 not ended by sign-off; own tiled run 0 markers (lu-tiles-1) | front-end layers of 1.1 (mask report) | latch-up rules by the own tiled run 0 markers (lu-tiles-eco-1); other extra rules not run | open (latch-up rules in sign-off) |
+| DRC, extra rules | no marker | every group but the latch-up rules 0 markers (drc-extra-7); LU.c and LU.c1 not ended by sign-off; own tiled run 0 markers (lu-tiles-1) | front-end layers of 1.1 (mask report) | latch-up rules by the own tiled run 0 markers (lu-tiles-eco-1); other extra rules not run | open (latch-up rules in sign-off) |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
 | Cells | about 31,000; a change in metal adds none; the saturation revision at most 250 added and 400 moved | 31,645 at synthesis, 6,897 flops | 0 added, removed, moved or resized; 12 spares used | 233 added, 12 moved (release 1.2's spares) | met |
 | Nets routed anew | reported | | 34 (31 connected by the change, 3 that lay over used spare pins) | 752 against release 1.2 | reported |
