@@ -31,8 +31,9 @@ and eco/, so it carries the flag too.
 ## Status
 
 Release 1.2 is built and checked, and not signed off: release 1.2's load
-limit stays open (below); the 1.1 base layers and the saturation revision
-pass. The figures come from run full-9, `make signoff
+limit stays open (below), after three routes of different kind missed it,
+so the release goes out from the routed database that make builds, with
+that item open; the 1.1 base layers and the saturation revision pass. The figures come from run full-9, `make signoff
 SIGNOFF_ARGS=--record` in the working tree at commit 7b67bd1 (clean, with
 its build folder), and from run full-9-eco, the saturation revision's run
 again alone with `--record` on the same commit, since full-9's run of it
@@ -264,7 +265,7 @@ rule is approved.
 | Version | Commit | Signed off by | Changes |
 |---|---|---|---|
 | 1.0 | 9215a6a | run full-5 (`make signoff` of commit fbe6479), confirmed by full-6 (commit 95ee54f) | first release of both revisions; the extra DRC rules were run on the base GDS only, and the crossing proof's delivery task ended undecided in full-6 |
-| 1.2 | not released: built and checked at 7b67bd1 and 6487bb8 (runs full-9, full-9-eco, release-ipe-2, release-eco-1, release-metal-1) | signoff/ipe.toml and signoff/ipe_eco.toml SIGNOFF PASS, also at the release bars; signoff/ipe_metal.toml OPEN, FAIL at the release bars (load limit) | small-image flag in record word 0 bit 42 by a change in metal with 12 spares (7 masks: Metal1 to Metal4, Via1 to Via3); saturation revision rebuilt on it, with those spares moved beside their registers; clock gate bench outside sign-off; proofs that must fail near hrdata; mask report |
+| 1.2 | 495180d; later commits change documents and run records only | not signed off: signoff/ipe_metal.toml OPEN on the load limit (119.2 fF against 64; three routes of different kind missed it) and FAIL at the release bars; signoff/ipe.toml and signoff/ipe_eco.toml SIGNOFF PASS, also at the release bars (runs full-9, full-9-eco, release-ipe-2, release-eco-1, release-metal-1, on the layouts of 7b67bd1; the later scripts rebuild the same base DEF and the same stage figures) | small-image flag in record word 0 bit 42 by a change in metal with 12 spares (7 masks: Metal1 to Metal4, Via1 to Via3); saturation revision rebuilt on it, with those spares moved beside their registers; clock gate bench outside sign-off; proofs that must fail near hrdata; mask report; own tiled check of the latch-up rules, which sign-off cannot end |
 | 1.1 | 9651aff; later commits change documents, run records, an equivalence-job option whose default job is unchanged, an analysis script and a separate mutant configuration, not the build or the signed-off configurations | run full-7 (`make signoff SIGNOFF_ARGS=--record` of commit 9651aff) | spare-cell groups and clock-leaf room in the base; the saturation revision rebuilt on it (234 cells added, 0 moved, flags 78 to 93 um from their leaves); delivery task of the crossing proof restructured; gate-window bench; extra DRC rules on both GDS (runs drc-extra-2 to -5), the latch-up rules unfinished |
 
 ## Tools
