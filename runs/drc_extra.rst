@@ -208,7 +208,14 @@ group kept its core at 99 to 100% throughout.
    * - extra 0 (front-end rules)
      - 0 markers (179 rules reported), 256 minutes, ended at 03:16
    * - extra 4 (LU.c, LU.c1)
-     - running at 02:20, when this was written
+     - not ended; stopped at 05:05 after 365 minutes
+
+The latch-up group ran alone for its last 109 minutes, after the
+front-end group ended, at 99 to 100% of one core, and was stopped at 05:05, in the seventh hour of its session, so that
+the results could land; it has now run longer than in any earlier run
+without ending, and LU.c and LU.c1 stay unchecked by sign-off on the 1.1
+GDS and so on release 1.2's. The command was stopped with it, so the run
+gave no verdict.
 
 The command's script for the latch-up group (drc/extra4.log.cmd) runs the
 kit's deck flat (``run_mode=flat``) on one thread.

@@ -81,3 +81,4 @@ lu-tiles-1,2026-12-24,495180d,make drc-latchup on the 1.1 base GDS without the S
 lu-tiles-eco-1,2026-12-24,495180d,make drc-latchup on the saturation revision's GDS without the SRAM macros; 0 markers in 1010 s (own check and no sign-off),,,,,0,,,,runs/drc_extra.rst
 lu-fault-1,2026-12-24,495180d,make drc-latchup-fault: a 17 um abutted tie without a contact fails LU.c (1 marker in 300 um tiles and 3 in 5 um tiles; LU.c1 0) as it must,,,,,,,,,runs/drc_extra.rst
 ci-19,2026-12-24,6224133,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 11 min 32 s beside the extra DRC run drc-extra-7,,,,,,,,,runs/release_1_2.rst
+drc-extra-7,2026-12-23,2cf375b (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3): 0 markers in every ended group; extra 0 in 256 minutes; LU.c and LU.c1 stopped unfinished after 365 minutes,,,,,,,,,runs/drc_extra.rst

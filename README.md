@@ -116,10 +116,9 @@ Open items and known weaknesses:
   group by the record register (runs/metal_change_1_2.rst, section 4).
 - Sign-off has not checked the kit's latch-up rules LU.c and LU.c1: the
   command runs that group flat on one core, and on the 1.1 GDS, whose
-  front-end layers release 1.2 keeps, it has not ended in any run that
-  was stopped, the longest 356 minutes (runs drc-extra-4 and -5); run
-  drc-extra-7, with no other sign-off run beside it, was still running
-  after 190 minutes when this was written; every other
+  front-end layers release 1.2 keeps, it has not ended in any run, the
+  longest 365 minutes (run drc-extra-7, with no other sign-off run beside
+  it, stopped so that the results could land); every other
   extra group found no marker (runs/drc_extra.rst). This stands in
   signoff/pending as a fault of the command ('tool:'), and an own check
   stands in for it: `make drc-latchup` runs the same two rules, cut
