@@ -260,10 +260,10 @@ database that holds both rules and no marker.
    * - lu-deep-2
      - 1.1 base without the macros, deep mode, 4 threads
      - stopped unfinished after 73 minutes, once a tiled trial of the
-       same deck (without its log lines) had ended in 15 minutes with 0
-       markers
+       same deck (without its log lines, run lu-tiles-trial-1) had ended
+       in 15 minutes with 0 markers
 
-A first run through make wrote no marker database, because KLayout
+A first run through make (lu-tiles-0) wrote no marker database, because KLayout
 writes it only to an absolute path; the judge failed it ("no readable
 marker database"), and the make target now passes absolute paths. The
 runs are no sign-off: they stand in for the latch-up group while it stays

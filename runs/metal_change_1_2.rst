@@ -211,7 +211,8 @@ judged with the change's configuration pointed at it:
 14 nets of over 150 um took Metal4 and Metal5 (the eleven npix_held
 nets, record_load, the flag's output and the present next state of bit
 42); the route ended with 0 markers and 0 antenna violations, and 35 nets
-routed anew. A route on Metal5 alone (same stages, a scratch copy) gave
+routed anew. A route on Metal5 alone (run metal-m5-only-1: the same stages in a
+scratch copy, the layer range set to Metal5 alone) gave
 617 to 669 um of Metal5 with wrong-way jogs and no gain (94 to 101 fF
 nominal), so the range kept Metal4 for the vertical runs.
 

@@ -82,3 +82,8 @@ lu-tiles-eco-1,2026-12-24,495180d,make drc-latchup on the saturation revision's 
 lu-fault-1,2026-12-24,495180d,make drc-latchup-fault: a 17 um abutted tie without a contact fails LU.c (1 marker in 300 um tiles and 3 in 5 um tiles; LU.c1 0) as it must,,,,,,,,,runs/drc_extra.rst
 ci-19,2026-12-24,6224133,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 11 min 32 s beside the extra DRC run drc-extra-7,,,,,,,,,runs/release_1_2.rst
 drc-extra-7,2026-12-23,2cf375b (same DEF as full-7),DRC with the kit's extra rules on the 1.1 base (patience 3): 0 markers in every ended group; extra 0 in 256 minutes; LU.c and LU.c1 stopped unfinished after 365 minutes,,,,,,,,,runs/drc_extra.rst
+metal-m5-only-1,2026-12-23,2cf375b (scratch copy of the stages),release 1.2 route of the long nets on Metal5 alone: 617 to 669 um of Metal5 with wrong-way jogs and 94 to 101 fF at nominal extraction; no gain so the trial range kept Metal4 for vertical runs; not kept,,,,,0,,,,runs/metal_change_1_2.rst
+lu-deep-1,2026-12-23,2cf375b (scratch deck),latch-up rules LU.c and LU.c1 in KLayout deep mode on the 1.1 base GDS with the SRAM macros (4 threads): stopped after 63 minutes since the macros are the kit's and not checked,,,,,,,,,runs/drc_extra.rst
+lu-deep-2,2026-12-24,2cf375b (scratch deck),latch-up rules in deep mode on the 1.1 base GDS without the macros (4 threads): stopped unfinished after 73 minutes,,,,,,,,,runs/drc_extra.rst
+lu-tiles-trial-1,2026-12-24,2cf375b (scratch deck),latch-up rules flat in 300 um tiles on 6 threads on the 1.1 base GDS without the macros: 0 markers in 15 minutes; led to make drc-latchup,,,,,0,,,,runs/drc_extra.rst
+lu-tiles-0,2026-12-24,2cf375b (uncommitted first form of flow/latchup.mk),make drc-latchup on the 1.1 base: the run ended (LU.c 0 and LU.c1 0 printed) but wrote no marker database to a relative path; the judge failed it; the target now passes absolute paths,,,,,,,,,runs/drc_extra.rst

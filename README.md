@@ -117,8 +117,9 @@ Open items and known weaknesses:
 - Sign-off has not checked the kit's latch-up rules LU.c and LU.c1: the
   command runs that group flat on one core, and on the 1.1 GDS, whose
   front-end layers release 1.2 keeps, it has not ended in any run, the
-  longest 365 minutes (run drc-extra-7, with no other sign-off run beside
-  it, stopped so that the results could land); every other
+  longest 365 minutes (run drc-extra-7 on the GDS of commit 2cf375b, with
+  no other sign-off run beside it, stopped so that the results could
+  land); every other
   extra group found no marker (runs/drc_extra.rst). This stands in
   signoff/pending as a fault of the command ('tool:'), and an own check
   stands in for it: `make drc-latchup` runs the same two rules, cut
@@ -162,7 +163,7 @@ eco/rtl.patch as well. The outline is a core of
 
 ## Targets
 
-The figures come from run full-9 (commit 7b67bd1) for the 1.1 base and release 1.2 and from run full-9-eco (same commit) for the saturation revision, each read from the sign-off report.
+The figures come from run full-9 (commit 7b67bd1) for the 1.1 base and release 1.2 and from run full-9-eco (same commit) for the saturation revision, each read from the sign-off report; the extra DRC rules from run drc-extra-7 (GDS of commit 2cf375b, the same base DEF) and the own latch-up runs lu-tiles-1 and lu-tiles-eco-1 (commit 495180d).
 
 | Target | Specification | 1.1 base | Release 1.2 | Saturation revision on 1.2 | State |
 |---|---|---|---|---|---|
