@@ -246,5 +246,6 @@ apart from the short runs below.
 - ``.ci/run`` passed from a clean clone of commit 0246f02 with an empty
   home (run ci-18, 11 steps in 11 min 36 s, beside drc-extra-7), and of
   commit 6224133, which adds the latch-up check to the Makefile (run ci-19,
-  11 steps in 11 min 32 s, beside drc-extra-7).
+  11 steps in 11 min 32 s, beside drc-extra-7), and of commit 1e3f7e4,
+  the last with records of runs (run ci-20, 11 steps in 10 min 21 s).
 

@@ -87,3 +87,4 @@ lu-deep-1,2026-12-23,2cf375b (scratch deck),latch-up rules LU.c and LU.c1 in KLa
 lu-deep-2,2026-12-24,2cf375b (scratch deck),latch-up rules in deep mode on the 1.1 base GDS without the macros (4 threads): stopped unfinished after 73 minutes,,,,,,,,,runs/drc_extra.rst
 lu-tiles-trial-1,2026-12-24,2cf375b (scratch deck),latch-up rules flat in 300 um tiles on 6 threads on the 1.1 base GDS without the macros: 0 markers in 15 minutes; led to make drc-latchup,,,,,0,,,,runs/drc_extra.rst
 lu-tiles-0,2026-12-24,2cf375b (uncommitted first form of flow/latchup.mk),make drc-latchup on the 1.1 base: the run ended (LU.c 0 and LU.c1 0 printed) but wrote no marker database to a relative path; the judge failed it; the target now passes absolute paths,,,,,,,,,runs/drc_extra.rst
+ci-20,2026-12-24,1e3f7e4,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 10 min 21 s alone on the machine,,,,,,,,,runs/release_1_2.rst

@@ -61,7 +61,9 @@ same scripts on it, with the same stage figures (runs/release_1_2.rst,
 section 6). No whole sign-off run was made on them, since drc-extra-7 was
 to have the machine without other sign-off runs. `.ci/run` passed from a
 clean clone of commit 0246f02 (run ci-18, 11 steps in 11 min 36 s) and
-of commit 6224133 (run ci-19, 11 steps in 11 min 32 s).
+of commit 6224133 (run ci-19, 11 steps in 11 min 32 s) and of commit
+1e3f7e4 (run ci-20, 11 steps in 10 min 21 s); the commit after it records
+that run only.
 
 - signoff/ipe.toml, the 1.1 base layers that every revision starts from:
   SIGNOFF PASS, 29 checks passed (full-9); at the release bars SIGNOFF
