@@ -217,8 +217,11 @@ ECO_SIGNOFF  := signoff/ipe_eco.toml
 # the base's GDS (whose front-end layers release 1.2 keeps) and the
 # saturation revision's, with their fault, each change's runs against the
 # base and the pixel-table tests. Each is run even when an earlier one fails. The
-# crossing proof runs beside all of them, and its mutant after it.
-signoff: $(FINAL).gds $(POWER_SOURCES) $(METAL_FINAL).gds $(METAL_SOURCES)/design.json $(ECO_FINAL).gds $(ECO_SOURCES)/design.json
+# crossing proof runs beside all of them, and its mutant after it. Each
+# revision's netlist from its patched RTL is a prerequisite, since the
+# sign-off runs read it before the own checks would build it.
+signoff: $(FINAL).gds $(POWER_SOURCES) $(METAL_FINAL).gds $(METAL_SOURCES)/design.json $(METAL_BUILD)/synth.v \
+         $(ECO_FINAL).gds $(ECO_SOURCES)/design.json $(ECO_BUILD)/synth.v
 	@status=0; \
 	$(MAKE) formal > $(BUILD)/formal.log 2>&1 & formal=$$!; \
 	signoff run $(SIGNOFF_FILE) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
