@@ -249,3 +249,138 @@ apart from the short runs below.
   11 steps in 11 min 32 s, beside drc-extra-7), and of commit 1e3f7e4,
   the last with records of runs (run ci-20, 11 steps in 10 min 21 s).
 
+
+7 Runs on commit cc0b623: the release bars from a clean clone
+==============================================================
+
+Both runs below were made in a clean clone of main with a build folder of
+its own, empty at the start, so that make built every layout from the
+committed files before judging it. They ran beside the extra DRC run
+drc-extra-8 (runs/drc_extra.rst, section 7).
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Result
+   * - full-10
+     - 92d647b
+     - ``make signoff SIGNOFF_ARGS=--release NUM_THREADS=6``
+     - stopped after 21 minutes: release 1.2's run found no
+       build/metal/synth.v (errors in size, equiv and gatesim), since only
+       release 1.2's own equivalence target built its netlist from the
+       patched RTL, after the sign-off runs; the base's run had passed
+       every check it had ended by then. Commit cc0b623 makes both patched
+       netlists prerequisites of make signoff.
+   * - full-11
+     - cc0b623
+     - ``make signoff SIGNOFF_ARGS=--release NUM_THREADS=6``, 06:18 to
+       08:37 (2 h 19 min, layouts built in the first 25 minutes)
+     - ipe SIGNOFF PASS and ipe_eco SIGNOFF PASS at the release bars,
+       ipe_metal SIGNOFF FAIL at the release bars on the load limit alone;
+       every own check passed; make exit 2, from release 1.2's verdict
+   * - ci-21
+     - cc0b623
+     - ``.ci/run`` in a clean clone with an empty home
+     - 11 steps passed in 10 min 39 s, beside full-11 and drc-extra-8
+
+The layouts that full-11 built have the DEFs of the earlier builds: sha256
+eaa061ff... for the 1.1 base (full-7, full-9), 961d71a1... for release
+1.2 and 4c28bd2c... for the saturation revision (the builds of section 6).
+At the release bars each run compared its figures with runs/signoff.csv,
+which full-9 and full-9-eco wrote, and the record check passed on all
+three: the figures are the recorded ones. The command refuses ``--release``
+together with ``--record`` (run full-8-try), so the record was not written
+again. The clone had no locked limits beside it, so lock printed N/A; the
+same configurations passed lock in the working tree's earlier release runs
+(release-ipe-2, release-eco-1, release-metal-1).
+
+.. code-block:: text
+
+   SIGNOFF PASS ipe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL ipe_metal (not signed off): 29 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS ipe_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+   fail capacitance/func/slow_1p08V_125C: 12 pins over; worst
+       u_parameters.npix_held[5]$_DFFE_PN0P_/Q 119.2 fF (at most 64),
+       u_parameters.npix_held[4]$_DFFE_PN0P_/Q 112.5 fF (at most 64)
+
+.. list-table:: Figures of full-11, read from each run's report
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 base (ipe)
+     - Release 1.2 (ipe_metal)
+     - Saturation revision (ipe_eco)
+   * - Setup slack, slow / typical / fast
+     - +0.452 / +2.216 / +3.154 ns
+     - +0.451 / +2.216 / +3.154 ns
+     - +0.448 / +2.214 / +3.153 ns
+   * - Hold slack, fast corner
+     - +0.116 ns
+     - +0.116 ns
+     - +0.116 ns
+   * - Port skew (clk), slow corner
+     - 0.424 ns
+     - 0.423 ns
+     - 0.424 ns
+   * - Static IR drop, VDD / VSS
+     - 0.0315% / 0.0248%
+     - 0.0315% / 0.0248%
+     - 0.0315% / 0.0248%
+   * - Power, workload, typical corner
+     - 53.21 mW
+     - 53.21 mW
+     - 53.34 mW
+   * - DRC main rules, LVS
+     - 0 markers (590 rules), clean
+     - 0 markers, clean
+     - 0 markers, clean
+   * - Cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+     - 233, 0, 12, 0
+   * - Nets routed anew
+     -
+     - 34
+     - 752
+   * - Mutants (default draw), all / control
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+   * - Load limit (64 fF)
+     - met
+     - 12 pins over, 119.2 fF worst
+     - met
+
+The own checks of full-11, as make printed them:
+
+.. code-block:: text
+
+   report_clocks: slow corner PASS, fast corner PASS   (each revision)
+   check_pins: PASS, 236 signal pins                   (each revision)
+   check_views: PASS                                   (each revision, both checks)
+   scan/flush: pass, 8 chains                          (3 of 3)
+   xprop_netlist: pass, 0 unknown                      (3 of 3)
+   equivalence: exit 0 after 16 s                      (release 1.2 against its patched RTL)
+   equivalence: exit 0 after 15 s                      (saturation revision)
+   negative proof: the changed netlist is told apart   (release 1.2 in 58 s, saturation revision in 53 s)
+   MASK REPORT PASS: only free metal and via layers changed (Metal1.drawing,
+       Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing,
+       Via3.drawing, Metal4.drawing)
+   mask-report-fault: PASS, the moved cell failed the report on front-end layers
+   LATCHUP PASS: 0 markers (LU.c 0, LU.c1 0)            (1.1 base GDS, 930 s)
+   LATCHUP PASS: 0 markers (LU.c 0, LU.c1 0)            (saturation revision's GDS, 976 s)
+   drc-latchup-fault: PASS, the long tie failed LU.c in both tilings
+   small-image model: 78 passed, 0 failed
+   rtl.test=images: fails on release 1.1 as required (10 records differ from the model at bit 42 alone)
+   netlist.test=images: fails on release 1.1 as required (10 records differ from the model at bit 42 alone)
+   test=saturation: fails on the base RTL as required (17 record mismatches)
+   metal-bench-on-base: pass; eco-bench-on-base: pass
+   pixel-table: pass; eco-pixel-table: pass
+   crossing safety: PASS 0 36
+   crossing delivery: PASS 0 59
+   crossing cover: PASS 0 91
+   crossing mutant: delivery fails on the dropped acknowledge

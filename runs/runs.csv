@@ -88,3 +88,6 @@ lu-deep-2,2026-12-24,2cf375b (scratch deck),latch-up rules in deep mode on the 1
 lu-tiles-trial-1,2026-12-24,2cf375b (scratch deck),latch-up rules flat in 300 um tiles on 6 threads on the 1.1 base GDS without the macros: 0 markers in 15 minutes; led to make drc-latchup,,,,,0,,,,runs/drc_extra.rst
 lu-tiles-0,2026-12-24,2cf375b (uncommitted first form of flow/latchup.mk),make drc-latchup on the 1.1 base: the run ended (LU.c 0 and LU.c1 0 printed) but wrote no marker database to a relative path; the judge failed it; the target now passes absolute paths,,,,,,,,,runs/drc_extra.rst
 ci-20,2026-12-24,1e3f7e4,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 10 min 21 s alone on the machine,,,,,,,,,runs/release_1_2.rst
+full-10,2026-12-24,92d647b,make signoff SIGNOFF_ARGS=--release in a clean clone with an empty build folder: stopped after 21 minutes since release 1.2's run found no netlist from its patched RTL (make dependency; fixed in cc0b623),,,,,,,,,runs/release_1_2.rst
+full-11,2026-12-24,cc0b623,make signoff SIGNOFF_ARGS=--release in a clean clone with an empty build folder (2 h 19 min): ipe SIGNOFF PASS (29) and ipe_eco SIGNOFF PASS (30) at the release bars; ipe_metal SIGNOFF FAIL on the load limit alone (119.2 fF); every own check passed,+0.452,,+0.116,,0,,,,runs/release_1_2.rst
+ci-21,2026-12-24,cc0b623,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 10 min 39 s beside full-11 and drc-extra-8,,,,,,,,,runs/release_1_2.rst

@@ -30,82 +30,74 @@ and eco/, so it carries the flag too.
 
 ## Status
 
-Release 1.2 is built and checked, and not signed off: release 1.2's load
-limit stays open (below), after three routes of different kind missed it,
-so the release goes out from the routed database that make builds, with
-that item open; the 1.1 base layers and the saturation revision pass. The figures come from run full-9, `make signoff
-SIGNOFF_ARGS=--record` in the working tree at commit 7b67bd1 (clean, with
-its build folder), and from run full-9-eco, the saturation revision's run
-again alone with `--record` on the same commit, since full-9's run of it
-was stopped by the machine running out of memory with three sign-off runs
-and the crossing proof side by side. `make signoff` now starts the
-saturation revision's run when the base's ends (commit a51e22d). The
-sign-off command refuses `--release` together with `--record` (a release
-compares its figures with the record, which another run must write), so
-the release bars ran as runs of their own afterwards: release-ipe-2 on
-commit 5661271, release-eco-1 and release-metal-1 on commit 6487bb8, which
-adds the saturation revision's recorded figures (the layouts and
-configurations are those of 7b67bd1). `.ci/run` (`make ci`) passed from a
-clean clone of commit 6487bb8 with an empty home (run ci-16, 11 steps in
-13 min 31 s, beside two sign-off runs) and of commit 745d241 (run ci-17,
-11 steps in 13 min 13 s); the commit after it records that run only.
-
-Later commits (690f4d6 on) add a third route for release 1.2's load limit
-(run metal-m5-1, Metal4 with Metal5: 101 fF worst, not kept) and an own
-check of the kit's latch-up rules (`make drc-latchup`: 0 markers on the
-base and on the saturation revision, runs lu-tiles-1 and lu-tiles-eco-1),
-and record the extra DRC run drc-extra-7. The layouts were rebuilt from a
-clean build folder: the base DEF is full-7's and full-9's (sha256
-eaa061ff...), and release 1.2 and the saturation revision came from the
-same scripts on it, with the same stage figures (runs/release_1_2.rst,
-section 6). No whole sign-off run was made on them, since drc-extra-7 was
-to have the machine without other sign-off runs. `.ci/run` passed from a
-clean clone of commit 0246f02 (run ci-18, 11 steps in 11 min 36 s) and
-of commit 6224133 (run ci-19, 11 steps in 11 min 32 s) and of commit
-1e3f7e4 (run ci-20, 11 steps in 10 min 21 s); the commit after it records
-that run only.
+Release 1.2 is built and checked, and not signed off: its load limit
+stays open (below), after three routes of different kind missed it, so
+the release goes out from the routed database that make builds, with that
+item open; the 1.1 base layers and the saturation revision pass at the
+release bars. The figures come from run full-11, `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of commit cc0b623 with an empty
+build folder of its own: make built the three layouts from the committed
+files (base DEF sha256 eaa061ff..., release 1.2 961d71a1..., saturation
+revision 4c28bd2c..., the DEFs of the earlier builds), ran the three
+configurations at the release bars and then every own check, in 2 h 19
+min. At the release bars each run compares its figures with
+runs/signoff.csv, which runs full-9 and full-9-eco wrote (commit
+7b67bd1); the record check passed on all three. The sign-off command
+refuses `--release` together with `--record` (a release compares its
+figures with the record, which another run must write), so the record was
+not written again. The clone had no locked limits beside it, so lock
+printed N/A there; the same configurations passed lock in the working
+tree's earlier release runs (release-ipe-2, release-eco-1,
+release-metal-1). An earlier try, full-10 on commit 92d647b, stopped
+after 21 minutes, since make signoff did not yet build release 1.2's
+netlist from its patched RTL before the sign-off runs; commit cc0b623
+makes both patched netlists its prerequisites. `.ci/run` (`make ci`)
+passed from a clean clone of commit cc0b623 with an empty home (run
+ci-21, 11 steps in 10 min 39 s); the commits after it change documents,
+run records and the pending list only.
 
 - signoff/ipe.toml, the 1.1 base layers that every revision starts from:
-  SIGNOFF PASS, 29 checks passed (full-9); at the release bars SIGNOFF
-  PASS, 30 checks with the record (run release-ipe-2).
-- signoff/ipe_metal.toml, release 1.2: SIGNOFF OPEN, 29 checks passed and
-  electrical open: the design's 64 fF load limit is broken at 12 pins
-  (119.2 fF worst, u_parameters.npix_held[5] at the slow corner). Frozen
-  base layers, clock tree, ports, pins, pin order, outline and the grid's
-  layers (Metal5, TopMetal1, Via4, TopVia1) pass; 0 cells added, removed,
-  moved or resized; 34 nets routed anew. At the release bars SIGNOFF FAIL,
-  30 checks passed and electrical failed, since a release allows no open
-  item (run release-metal-1).
+  SIGNOFF PASS at the release bars, 29 checks passed with the record
+  (full-11).
+- signoff/ipe_metal.toml, release 1.2: SIGNOFF FAIL at the release bars,
+  29 checks passed and electrical failed: the design's 64 fF load limit is
+  broken at 12 pins (119.2 fF worst, u_parameters.npix_held[5] at the slow
+  corner), an item that signoff/pending lists and a release does not
+  allow (without the release bars the run is SIGNOFF OPEN, run full-9).
+  Frozen base layers, clock tree, ports, pins, pin order, outline and the
+  grid's layers (Metal5, TopMetal1, Via4, TopVia1) pass; 0 cells added,
+  removed, moved or resized; 34 nets routed anew.
 - signoff/ipe_eco.toml, the saturation revision on release 1.2: SIGNOFF
-  PASS, 30 checks passed (full-9-eco): 233 cells added against the goal of
-  250 and 12 moved against 400, frozen against release 1.2, electrical,
-  mutants with the design's own bench, equivalence and the rest. At the
-  release bars SIGNOFF PASS, 31 checks with the record (run
-  release-eco-1). Since commit 7b67bd1 the revision moves the 12 spares that
-  release 1.2 used beside the registers that they serve, in place of
-  buffering their long wires (263 cells added before, run full-8-eco;
-  runs/metal_change_1_2.rst, section 5).
+  PASS at the release bars, 30 checks passed with the record (full-11):
+  233 cells added against the goal of 250 and 12 moved against 400,
+  frozen against release 1.2, electrical, mutants with the design's own
+  testbench, equivalence and the rest. Since commit 7b67bd1 the revision
+  moves the 12 spares that release 1.2 used beside the registers that they
+  serve, in place of buffering their long wires (263 cells added before,
+  run full-8-eco; runs/metal_change_1_2.rst, section 5).
 
-The project's own checks passed in full-9 on all three revisions: clock
+The project's own checks passed in full-11 on all three revisions: clock
 report, pin check, views and their check, scan flush through all eight
 chains (release 1.2's used spares are logic cells only, so no chain
 changed), four-state reset run, the equivalence proofs of release 1.2
-(16 s) and the saturation revision (21 s) against their patched RTL, the
+(16 s) and the saturation revision (15 s) against their patched RTL, the
 proofs that must find a swapped gate near the AHB read data on both (not
-equivalent in 56 and 54 s), the mask report (7 changed masks, Metal1 to
+equivalent in 58 and 53 s), the mask report (7 changed masks, Metal1 to
 Metal4 and Via1 to Via3, no front-end or held layer) and its fault (a
-moved cell fails it), the small-image model check (78 cases) and its runs
-on the 1.1 RTL and netlist, which must fail at bit 42, the saturation runs
-on the base RTL, the pixel-table tests, the crossing proof (safety,
-delivery in 82 s, cover) and its mutant. runs/signoff.csv holds the
-recorded figures, and runs/release_1_2.rst the runs' verdict lines and the
-own checks' results.
+moved cell fails it), the latch-up rules in tiles on the base's and the
+saturation revision's GDS (0 markers, 930 and 976 s) and their fault,
+the small-image model check (78 cases) and its runs on the 1.1 RTL and
+netlist, which must fail at bit 42, the saturation runs on the base RTL,
+the pixel-table tests, the crossing proof (safety, delivery in 59 s,
+cover) and its mutant. runs/signoff.csv holds the recorded figures, and
+runs/release_1_2.rst (section 7) the runs' verdict lines and the own
+checks' results.
 
 Open items and known weaknesses:
 
 - Release 1.2 breaks the design's 64 fF load limit at the eleven npix_held
-  register outputs and one inverter (119.2 fF worst, run full-9, commit
-  7b67bd1). The parameters spare group, the nearest, lies 326 um from the
+  register outputs and one inverter (119.2 fF worst, runs full-9 and
+  full-11, commits 7b67bd1 and cc0b623). The parameters spare group, the nearest, lies 326 um from the
   record register and about 440 um from those registers, and a change in
   metal can add no buffer. Three routes of different kind missed the
   limit: the plain route on Metal2 to Metal4 (above), triple spacing on
@@ -135,7 +127,7 @@ Open items and known weaknesses:
   in a sweep over 3,000 cycles after reset: it ended undecided in every
   start tried (runs eco-negative-1 to -4, commits cefa2ac and a37a331). It
   does end not equivalent on a gate near the AHB read data in each
-  revision (full-9, commit 7b67bd1, doc/verification.rst, section 9.6).
+  revision (full-11, commit cc0b623, doc/verification.rst, section 9.6).
 - With the design's own testbench alone, the mutant draws of seeds 1 and 3
   stay below the 85% bar (24 and 25 of 30, runs mut-own-2 and -3 in the
   working tree of commit 2ce6e43); no survivor can be seen at the ports.
@@ -153,7 +145,7 @@ Open items and known weaknesses:
   3.548 ns at the tree stage, run cts-nospare-2, a clone of main with an
   uncommitted spare-stage switch); the spare cells act by standing in the
   rows while the tree is built, and no single group is the cause
-  (runs/clock_tree_1_1.rst). Port skew is 0.423 ns (full-9), within 0.5
+  (runs/clock_tree_1_1.rst). Port skew is 0.424 ns (full-11), within 0.5
   ns. The base layers are frozen, so nothing changes in this release. The
   runs used a make switch for the spare stage that is not committed, since
   it would rebuild the frozen base's stages.
@@ -165,7 +157,7 @@ eco/rtl.patch as well. The outline is a core of
 
 ## Targets
 
-The figures come from run full-9 (commit 7b67bd1) for the 1.1 base and release 1.2 and from run full-9-eco (same commit) for the saturation revision, each read from the sign-off report; the extra DRC rules from run drc-extra-7 (GDS of commit 2cf375b, the same base DEF) and the own latch-up runs lu-tiles-1 and lu-tiles-eco-1 (commit 495180d).
+The figures come from run full-11 (`make signoff SIGNOFF_ARGS=--release`, commit cc0b623), each read from the sign-off report of its configuration or from make's output; the extra DRC rules from run drc-extra-7 (GDS of commit 2cf375b, the same base DEF) and the own latch-up runs lu-tiles-1 and lu-tiles-eco-1 (commit 495180d).
 
 | Target | Specification | 1.1 base | Release 1.2 | Saturation revision on 1.2 | State |
 |---|---|---|---|---|---|
@@ -174,7 +166,7 @@ The figures come from run full-9 (commit 7b67bd1) for the 1.1 base and release 1
 | Setup, fast corner | as above | +3.154 ns | +3.154 ns | +3.153 ns | met |
 | Hold, fast corner | 0.05 ns uncertainty | +0.116 ns | +0.116 ns | +0.116 ns | met |
 | Port skew | 0.5 ns (clk) | 0.424 ns | 0.423 ns | 0.424 ns | met |
-| Static IR drop | 2% a rail | 0.031% | 0.031% | 0.031% | met |
+| Static IR drop | 2% a rail | 0.0315% VDD, 0.0248% VSS | the same | the same | met |
 | Power (workload) | reported | 53.2 mW | 53.2 mW | 53.3 mW | reported |
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | 0 markers | met |
 | Load limit | 64 fF a driver (design SDC) | met | 12 pins over, 119.2 fF worst | met (release 1.2's spares moved beside their registers) | open on 1.2 |
@@ -187,8 +179,9 @@ The figures come from run full-9 (commit 7b67bd1) for the 1.1 base and release 1
 | Spare cells (not in the cell count) | room for a fix of about 20 gates and 4 flops in any unit | 11 groups: 330 spares (286 logic cells, 44 scan flops), 88 tie cells, 6,027 um2 | 12 logic spares of the parameters group used, 318 left | none more used; the 12 used ones moved beside their registers | met |
 | Clock-leaf room | free loads for added or moved flops | 2,263 free loads | the same | less the 19 loads that the revision's flops take | met |
 | Macros, outline | 13; 2:1 | 13; die 3,150.72 x 1,591.38 um, core 3,130.56 x 1,568.70 um | same, frozen | same, frozen | met |
-| Crossing proof | safety, delivery, cover | all three pass (delivery 82 s in full-9); fails on a dropped acknowledge | same crossing RTL | same crossing RTL | met |
-| Equivalence to the patched RTL | proved | | EQUIVALENT in 16 s (full-9) | EQUIVALENT in 21 s (full-9) | met |
+| Crossing proof | safety, delivery, cover | all three pass (delivery 59 s in full-11); fails on a dropped acknowledge | same crossing RTL | same crossing RTL | met |
+| Equivalence to the patched RTL | proved | | EQUIVALENT in 16 s | EQUIVALENT in 15 s | met |
+| Release bars (`--release`) | nothing open | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: electrical (load limit) | SIGNOFF PASS, 30 checks | open on 1.2 |
 
 Spare cells by group, read from the base DEF and from the list of used
 spares that release 1.2's spare stage writes (build/metal/1_spares.spares):
@@ -241,8 +234,9 @@ saturation runs on the 1.1 RTL, which must fail, the pixel-table tests, and
 the crossing proof (`make formal`) and its mutant. The final stage of each
 layout fails unless every spare cell stands fixed and tied, or is listed
 as used. `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv;
-the release bars (`signoff run CONFIG --release`) run apart, since the
-command refuses them together with `--record`. Three runs side by side
+the release bars run in a make signoff of their own (`make signoff
+SIGNOFF_ARGS=--release`, run full-11), since the command refuses them
+together with `--record`. Three runs side by side
 with the crossing proof ran this 48 GB machine out of memory twice (full-8
 and full-9), so the saturation revision's run starts when the base's
 ends.
@@ -267,7 +261,7 @@ rule is approved.
 | Version | Commit | Signed off by | Changes |
 |---|---|---|---|
 | 1.0 | 9215a6a | run full-5 (`make signoff` of commit fbe6479), confirmed by full-6 (commit 95ee54f) | first release of both revisions; the extra DRC rules were run on the base GDS only, and the crossing proof's delivery task ended undecided in full-6 |
-| 1.2 | 495180d; later commits change documents and run records only | not signed off: signoff/ipe_metal.toml OPEN on the load limit (119.2 fF against 64; three routes of different kind missed it) and FAIL at the release bars; signoff/ipe.toml and signoff/ipe_eco.toml SIGNOFF PASS, also at the release bars (runs full-9, full-9-eco, release-ipe-2, release-eco-1, release-metal-1, on the layouts of 7b67bd1; the later scripts rebuild the same base DEF and the same stage figures) | small-image flag in record word 0 bit 42 by a change in metal with 12 spares (7 masks: Metal1 to Metal4, Via1 to Via3); saturation revision rebuilt on it, with those spares moved beside their registers; clock gate bench outside sign-off; proofs that must fail near hrdata; mask report; own tiled check of the latch-up rules, which sign-off cannot end |
+| 1.2 | cc0b623, which makes the release's sign-off reproducible from a clean clone (the layouts are those of 495180d); later commits change documents, run records and the pending list only | not signed off: run full-11 (`make signoff SIGNOFF_ARGS=--release` of commit cc0b623) gave signoff/ipe_metal.toml SIGNOFF FAIL at the release bars on the load limit alone (119.2 fF against 64; three routes of different kind missed it), and SIGNOFF PASS for signoff/ipe.toml and signoff/ipe_eco.toml, with the record of full-9 and full-9-eco | small-image flag in record word 0 bit 42 by a change in metal with 12 spares (7 masks: Metal1 to Metal4, Via1 to Via3); saturation revision rebuilt on it, with those spares moved beside their registers; clock gate bench outside sign-off; proofs that must fail near hrdata; mask report; own tiled check of the latch-up rules, which sign-off cannot end |
 | 1.1 | 9651aff; later commits change documents, run records, an equivalence-job option whose default job is unchanged, an analysis script and a separate mutant configuration, not the build or the signed-off configurations | run full-7 (`make signoff SIGNOFF_ARGS=--record` of commit 9651aff) | spare-cell groups and clock-leaf room in the base; the saturation revision rebuilt on it (234 cells added, 0 moved, flags 78 to 93 um from their leaves); delivery task of the crossing proof restructured; gate-window bench; extra DRC rules on both GDS (runs drc-extra-2 to -5), the latch-up rules unfinished |
 
 ## Tools
