@@ -268,3 +268,48 @@ writes it only to an absolute path; the judge failed it ("no readable
 marker database"), and the make target now passes absolute paths. The
 runs are no sign-off: they stand in for the latch-up group while it stays
 open, as signoff/pending says.
+
+The own check ran again inside run full-11 (make signoff of commit
+cc0b623, runs/release_1_2.rst, section 7): 0 markers on the 1.1 base GDS
+in 930 s and on the saturation revision's in 976 s, and its fault failed
+LU.c in both tilings.
+
+7 Fifth run on the 1.1 base (drc-extra-8)
+=========================================
+
+The sign-off command's version is unchanged (1.6d), and its script for the
+latch-up group (drc/extra4.log.cmd) is the same as before: the kit's deck,
+flat (``run_mode=flat``), on one thread. The group was nevertheless run
+once more, since a fault of the command is to be tried again in each
+session. Run drc-extra-8 (``signoff run signoff/ipe_drc_extra.toml --only
+drc -j 4 --out build/drc_extra_base``) started at 05:31 on the GDS
+streamed from the base DEF of sha256 eaa061ff... (full-7, full-9 and
+full-11); its rule groups started at 05:41.
+
+Unlike drc-extra-7 it did not have the machine to itself: from 05:57
+to 08:37 the whole sign-off runs full-10 and full-11 ran beside it, two
+configurations at a time at 5 jobs each, with the crossing proof, the own
+checks and one CI run. The one-minute load, read at a few times, was
+between 8 and 13 of 15 cores, and the latch-up group's process showed 97
+to 100% of one core at each reading; the front-end group, which ended in 256 minutes alone in
+drc-extra-7, took 261 here.
+
+.. list-table:: Extra rule groups, drc-extra-8
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - main rules (front, back, wells)
+     - 0 markers (41, 540 and 9 rules), ended between 06:38 and 06:51
+   * - extra 1, 2, 3, 5
+     - 0 markers, ended between 06:07 and 06:28
+   * - extra 0 (front-end rules)
+     - 0 markers (179 rules reported), 261 minutes, ended at 10:02
+   * - extra 4 (LU.c, LU.c1)
+     - not ended; stopped at 10:54 after 313 minutes
+
+The latch-up group was stopped so that the results could land within the
+session; with that, the command gave no verdict. LU.c and LU.c1 stay
+unchecked by sign-off on the 1.1 GDS, and so on release 1.2's, and the
+item stays in signoff/pending as a fault of the command, with the own
+tiled check of section 6 standing in.

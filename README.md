@@ -113,7 +113,9 @@ Open items and known weaknesses:
   front-end layers release 1.2 keeps, it has not ended in any run, the
   longest 365 minutes (run drc-extra-7 on the GDS of commit 2cf375b, with
   no other sign-off run beside it, stopped so that the results could
-  land); every other
+  land); run drc-extra-8, with the same command (version 1.6d) and the
+  same flat one-thread script, was stopped after 313 minutes the same
+  way; every other
   extra group found no marker (runs/drc_extra.rst). This stands in
   signoff/pending as a fault of the command ('tool:'), and an own check
   stands in for it: `make drc-latchup` runs the same two rules, cut
@@ -121,7 +123,8 @@ Open items and known weaknesses:
   found 0 markers on the 1.1 base GDS in 994 s (run lu-tiles-1) and on the
   saturation revision's in 1,010 s (run lu-tiles-eco-1), both on commit
   495180d; its fault, a 17 um abutted tie without a contact, fails LU.c
-  (run lu-fault-1). That check is no sign-off.
+  (run lu-fault-1); inside run full-11 it found 0 markers again (930 and
+  976 s). That check is no sign-off.
 - The equivalence proof has not been seen to end not equivalent on a
   swapped gate in the saturation revision's added logic, which acts only
   in a sweep over 3,000 cycles after reset: it ended undecided in every
@@ -157,7 +160,7 @@ eco/rtl.patch as well. The outline is a core of
 
 ## Targets
 
-The figures come from run full-11 (`make signoff SIGNOFF_ARGS=--release`, commit cc0b623), each read from the sign-off report of its configuration or from make's output; the extra DRC rules from run drc-extra-7 (GDS of commit 2cf375b, the same base DEF) and the own latch-up runs lu-tiles-1 and lu-tiles-eco-1 (commit 495180d).
+The figures come from run full-11 (`make signoff SIGNOFF_ARGS=--release`, commit cc0b623), each read from the sign-off report of its configuration or from make's output; the extra DRC rules from runs drc-extra-7 and drc-extra-8 (GDS of the same base DEF) and the own latch-up runs lu-tiles-1 and lu-tiles-eco-1 (commit 495180d).
 
 | Target | Specification | 1.1 base | Release 1.2 | Saturation revision on 1.2 | State |
 |---|---|---|---|---|---|
@@ -171,7 +174,7 @@ The figures come from run full-11 (`make signoff SIGNOFF_ARGS=--release`, commit
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | 0 markers | met |
 | Load limit | 64 fF a driver (design SDC) | met | 12 pins over, 119.2 fF worst | met (release 1.2's spares moved beside their registers) | open on 1.2 |
 | LVS | clean | clean | clean | clean | met |
-| DRC, extra rules | no marker | every group but the latch-up rules 0 markers (drc-extra-7); LU.c and LU.c1 not ended by sign-off; own tiled run 0 markers (lu-tiles-1) | front-end layers of 1.1 (mask report) | latch-up rules by the own tiled run 0 markers (lu-tiles-eco-1); other extra rules not run | open (latch-up rules in sign-off) |
+| DRC, extra rules | no marker | every group but the latch-up rules 0 markers (drc-extra-7, drc-extra-8); LU.c and LU.c1 not ended by sign-off; own tiled run 0 markers (lu-tiles-1, full-11) | front-end layers of 1.1 (mask report) | latch-up rules by the own tiled run 0 markers (lu-tiles-eco-1, full-11); other extra rules not run | open (latch-up rules in sign-off) |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
 | Cells | about 31,000; a change in metal adds none; the saturation revision at most 250 added and 400 moved | 31,645 at synthesis, 6,897 flops | 0 added, removed, moved or resized; 12 spares used | 233 added, 12 moved (release 1.2's spares) | met |
 | Nets routed anew | reported | | 34 (31 connected by the change, 3 that lay over used spare pins) | 752 against release 1.2 | reported |
