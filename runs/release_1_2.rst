@@ -285,6 +285,11 @@ drc-extra-8 (runs/drc_extra.rst, section 7).
      - cc0b623
      - ``.ci/run`` in a clean clone with an empty home
      - 11 steps passed in 10 min 39 s, beside full-11 and drc-extra-8
+   * - ci-22
+     - f027a6f
+     - ``.ci/run`` in a clean clone with an empty home
+     - 11 steps passed in 10 min 32 s, alone on the machine; the commit
+       after it records this run only
 
 The layouts that full-11 built have the DEFs of the earlier builds: sha256
 eaa061ff... for the 1.1 base (full-7, full-9), 961d71a1... for release

@@ -92,3 +92,4 @@ full-10,2026-12-24,92d647b,make signoff SIGNOFF_ARGS=--release in a clean clone 
 full-11,2026-12-24,cc0b623,make signoff SIGNOFF_ARGS=--release in a clean clone with an empty build folder (2 h 19 min): ipe SIGNOFF PASS (29) and ipe_eco SIGNOFF PASS (30) at the release bars; ipe_metal SIGNOFF FAIL on the load limit alone (119.2 fF); every own check passed,+0.452,,+0.116,,0,,,,runs/release_1_2.rst
 ci-21,2026-12-24,cc0b623,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 10 min 39 s beside full-11 and drc-extra-8,,,,,,,,,runs/release_1_2.rst
 drc-extra-8,2026-12-24,92d647b (same DEF as full-7 and full-11),DRC with the kit's extra rules on the 1.1 base (patience 3) beside full-10 and full-11 for its first three hours: 0 markers in every ended group; extra 0 in 261 minutes; LU.c and LU.c1 stopped unfinished after 313 minutes,,,,,,,,,runs/drc_extra.rst
+ci-22,2026-12-24,f027a6f,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 10 min 32 s alone on the machine,,,,,,,,,runs/release_1_2.rst

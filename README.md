@@ -53,8 +53,9 @@ after 21 minutes, since make signoff did not yet build release 1.2's
 netlist from its patched RTL before the sign-off runs; commit cc0b623
 makes both patched netlists its prerequisites. `.ci/run` (`make ci`)
 passed from a clean clone of commit cc0b623 with an empty home (run
-ci-21, 11 steps in 10 min 39 s); the commits after it change documents,
-run records and the pending list only.
+ci-21, 11 steps in 10 min 39 s) and of commit f027a6f (run ci-22, 11
+steps in 10 min 32 s); the commits after cc0b623 change documents, run
+records and the pending list only.
 
 - signoff/ipe.toml, the 1.1 base layers that every revision starts from:
   SIGNOFF PASS at the release bars, 29 checks passed with the record
