@@ -32,6 +32,7 @@ include tests/metal_bench.mk
 include flow/mask.mk
 include flow/latchup.mk
 include flow/negative.mk
+include tests/noise/noise.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth unit-counts floorplan pdn place cts route final gds signoff equivalence check-floorplan early ci ci-flow picture picture-spares clean FORCE
