@@ -696,18 +696,23 @@ corners. The following are not checked by the block, or are open in it.
 - Any timing relation between ``clk`` and ``hclk`` outside the block.
 - The design rules where the chip's TopMetal2 straps and TopVia2 cuts meet
   the block's stripes.
-- Crosstalk. No sign-off check measures it. The layout tool's repair steps
-  estimate it on nets that lead to set or reset pins; their last estimate
-  on the routed base (the routed ECO stage, tools/logs/
-  crosstalk_warnings.txt) names one net, net29349, a 150 um Metal5 hop of
-  the core reset tree between two sg13g2_buf_2 buffers, which switching
-  neighbours could move by 0.62 of the supply. The saturation revision's
-  repair names the same net at 0.63; release 1.2 leaves it as it is. The
-  estimate was not checked with another tool. The final SPEF of the base
-  (and of the saturation revision, the same) gives the net 41.6 fF, of
-  which 33.4 fF couple to 32 neighbouring nets and pins, at most 8.2 fF to
-  one (net773). By charge sharing alone, an undriven victim would move by
-  at most 0.20 of the supply for that neighbour and 0.80 for all of them
-  switching together; no analysis with timing windows or the holding
-  strength of the net's driver was made. A later base release would give
-  that hop a stronger driver or wider spacing.
+- Crosstalk on data and clock nets. No sign-off check measures it, and
+  no own check covers those nets. On the reset trees an own check stands
+  in: the layout tool's repair steps estimate crosstalk on nets that lead
+  to set or reset pins, and their last estimate on the routed base (the
+  routed ECO stage, tools/logs/crosstalk_warnings.txt) names one net,
+  net29349, a 150 um Metal5 hop of the core reset tree between two
+  sg13g2_buf_2 buffers, which switching neighbours could move by 0.62 of
+  the supply (0.63 in the saturation revision). ``make reset-noise``
+  simulates every net of the reset trees at transistor level, with the
+  kit's cells and models at the slow and fast corners, its driver held and
+  every coupled neighbour switching at once as an ideal step and then a
+  ramp, and its loads as cells. It passed on all three revisions (runs
+  noise-base-1, noise-eco-1 and noise-metal-1, runs/reset_noise.rst):
+  net29349 dips by 0.73 of the supply at its receiver's input, and the
+  receiver's output moves by 0.01; over all 2,629 nets no flop lost its
+  level, and no glitch passed a receiving cell by more than 0.085 of the
+  supply (three nets were judged with their receiving inverter's own net
+  in full, since with a lumped load it let 0.13 to 0.21 through). The check reads no timing windows, so it is a bound; with ten
+  times its coupling the named net fails it. A later base release could
+  still give that hop a stronger driver or wider spacing.

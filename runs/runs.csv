@@ -93,3 +93,8 @@ full-11,2026-12-24,cc0b623,make signoff SIGNOFF_ARGS=--release in a clean clone 
 ci-21,2026-12-24,cc0b623,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 10 min 39 s beside full-11 and drc-extra-8,,,,,,,,,runs/release_1_2.rst
 drc-extra-8,2026-12-24,92d647b (same DEF as full-7 and full-11),DRC with the kit's extra rules on the 1.1 base (patience 3) beside full-10 and full-11 for its first three hours: 0 markers in every ended group; extra 0 in 261 minutes; LU.c and LU.c1 stopped unfinished after 313 minutes,,,,,,,,,runs/drc_extra.rst
 ci-22,2026-12-24,f027a6f,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 10 min 32 s alone on the machine,,,,,,,,,runs/release_1_2.rst
+ci-23,2026-12-24,af7c537,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 10 min 12 s,,,,,,,,,runs/release_1_2.rst
+noise-base-1,2026-12-24,6ec6913 (working tree: same code),make reset-noise REVISION=base on 10 jobs beside drc-extra-9: NOISE PASS; 2629 reset-tree nets at slow and fast; net29349 0.733 at its receiver and 0.008 after it; worst after a load 0.085; 1341 s,,,,,,,,,runs/reset_noise.rst
+noise-fault-1,2026-12-24,6ec6913 (working tree: same code),make reset-noise-fault: net29349 with ten times its coupling fails as required (82 flops three levels down lose their level),,,,,,,,,runs/reset_noise.rst
+noise-eco-1,2026-12-24,6ec6913 (working tree: same code),make reset-noise REVISION=eco on 10 jobs beside drc-extra-9: NOISE PASS; 2629 nets; worst after a load 0.085; 1290 s,,,,,,,,,runs/reset_noise.rst
+noise-metal-1,2026-12-24,6ec6913 (working tree: same code),make reset-noise REVISION=metal on 10 jobs beside drc-extra-9: NOISE PASS; 2629 nets; worst after a load 0.085; 1292 s,,,,,,,,,runs/reset_noise.rst

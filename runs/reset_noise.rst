@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. reset_noise.rst : crosstalk on the reset trees, transistor-level runs
+.. ===========================================================================
+
+==================================================
+Run record: crosstalk on the reset trees
+==================================================
+
+Sign-off measures no crosstalk. The layout tool's repair steps estimate it
+on nets ahead of set and reset pins, by charge sharing, and their last
+estimate on the routed base names one net of the core reset tree,
+net29349, a 150 um Metal5 hop between two sg13g2_buf_2 buffers, which
+switching neighbours could move by 0.62 of the supply (0.63 in the
+saturation revision; tools/logs/crosstalk_warnings.txt). Until now that
+estimate was not checked by other means. The own check ``make reset-noise``
+(tests/noise/reset_noise.py, commit 6ec6913) simulates every net of the
+reset trees at transistor level with ngspice, the kit's cell netlists and
+its MOS corner models. It is no sign-off and does not run in ``make
+signoff`` or CI; it is run apart, as below.
+
+1 Method
+========
+
+- The reset trees are every net that reaches a flop's RESET_B through
+  buffers and inverters alone, traced back from the pins: 2,629 nets in
+  the base, each with the level that it carries in operation (every reset
+  pin inactive).
+- Each net is one simulation a corner: its driver from the kit's netlist,
+  its input held so that the net sits at its level; its resistors and
+  ground capacitors from the layout's SPEF (the flow's extraction, times
+  1.12 at the slow corner and 0.88 at the fast, as the hand-off
+  parasitics); every coupling capacitor tied to one ideal source that
+  switches toward the asserting level, first as a 1 ps step and later as
+  a ramp of 30 ps (slow) or 15 ps (fast). All neighbours switch together
+  and at once, with no resistance of their own: a bound, not an estimate.
+  No timing window and no slew of the layout was read.
+- Each load is its own cell: a flop is clocked to the level opposite its
+  reset value beforehand and must hold it; a buffer or an inverter drives
+  its own net's capacitance lumped (without the pins beyond it).
+- A net passes when no flop's output moves by more than half the supply
+  and no buffer's or inverter's output glitch exceeds 0.1 of the supply.
+  Where such an output exceeds it, the net is simulated again with that
+  load's own net in full (wires, neighbours switching too, loads as
+  cells), one level deeper each time, up to three levels; the deepest run
+  judges it.
+- Corners: slow (mos_ss, 1.08 V, 125 C) and fast (mos_ff, 1.32 V, -40 C).
+
+2 Runs
+======
+
+.. list-table:: Runs of the reset-tree check
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - noise-base-1
+     - ``make reset-noise REVISION=base NOISE_JOBS=10`` (build/ipe/13_final, base DEF sha256 eaa061ff...)
+     - NOISE PASS: 2,629 nets simulated at both corners, 1,341 s on 10 jobs
+   * - noise-fault-1
+     - ``make reset-noise-fault NOISE_JOBS=4``: net29349 of the base with ten times its coupling
+     - NOISE FAIL as required: 82 flops three levels down the tree lose their level at each corner; reset-noise-fault PASS
+   * - noise-eco-1
+     - ``make reset-noise REVISION=eco NOISE_JOBS=10`` (build/eco/5_final, DEF sha256 4c28bd2c...)
+     - NOISE PASS: 2,629 nets at both corners, 1,290 s on 10 jobs
+   * - noise-metal-1
+     - ``make reset-noise REVISION=metal NOISE_JOBS=10`` (build/metal/final, DEF sha256 961d71a1...)
+     - NOISE PASS: 2,629 nets at both corners, 1,292 s on 10 jobs
+
+The runs were made from the working tree on 2026-12-24 with the script
+that commit 6ec6913 holds but for one comment and two unused imports, which
+that commit changed after the runs had started. They ran beside run
+drc-extra-9, whose four rule groups took four cores (runs/drc_extra.rst,
+section 8).
+
+3 Results on the base
+=====================
+
+.. code-block:: text
+
+   named net29349 at slow: coupled share 0.804, 37.42 fF; glitch 0.733 at the load pins, 0.008 after them
+   named net29349 at fast: coupled share 0.804, 29.40 fF; glitch 0.700 at the load pins, 0.010 after them
+   net33707 at slow: simulated with 1 levels of loads in full, 0.011 of the supply at the last outputs
+   net10882 at slow: simulated with 1 levels of loads in full, 0.007 of the supply at the last outputs
+   net617 at slow: simulated with 1 levels of loads in full, 0.067 of the supply at the last outputs
+   worst after a load: net12539 at fast, 0.085 of the supply (glitch 0.643 at its load pins)
+   NOISE PASS: 2629 reset-tree nets, 0 passed by charge sharing below 0.00, 2629 simulated at 2 corners;
+       every register kept its level and every buffer's glitch stayed within 0.10 of the supply
+
+- The named net dips by 0.733 of the supply at its receiver's input at
+  the slow corner, more than the tool's 0.62, since the step here is
+  ideal and its neighbours all switch at once. The glitch lasts some tens
+  of picoseconds, and the receiving sg13g2_buf_2's output moves by 0.008
+  of the supply.
+- 848 of the 5,258 runs (net and corner) see a glitch of over half the
+  supply at a load pin; the worst is net776 at 0.776 (slow). None of them
+  passes the next cell: the worst output or register move of all runs is
+  0.085 of the supply (net12539, fast, at the output of an inverter).
+- Six runs (three nets, both corners) put an inverter's lumped output over
+  0.1 (0.13 to 0.21 of the supply): with the inverter's own net and loads
+  in full, the glitch one level down is 0.007 to 0.067.
+- Margin on the named net: with three times its coupling the check still
+  passes (0.017 one level down, a trial run in a scratch folder); with ten
+  times it fails (noise-fault-1).
+
+4 Results on the other revisions
+================================
+
+The saturation revision and release 1.2 keep the base's reset trees: the
+same 2,629 nets by name (the saturation revision's added flops sit on
+existing reset nets). Both passed with the base's figures to three decimals on the named
+net and the worst cases: net29349 0.733 and 0.700 at the load pins, 0.008
+and 0.010 after them; the same three nets judged one level deeper; worst
+after a load 0.085 (net12539, fast). 847 runs of the saturation revision
+and 848 of release 1.2 see over half the supply at a load pin. Against the base's table (read by a
+comparison of the three nets.txt files), release 1.2's differs in 138 of
+the 5,258 runs, by up to 0.132 of the supply at a load pin and 0.007
+after it (net30222, slow), and the saturation revision's, whose ECO
+routed 752 nets anew, in 823 runs, by up to 0.191 at a load pin and 0.008
+after it (net30674, slow).
+
+5 What the check does not cover
+===============================
+
+- It bounds the glitch with every neighbour switching at once, as a step,
+  at the same supply; it reads no timing windows, so it cannot say how
+  likely a glitch is, only that even the bound passes.
+- Only the reset trees are simulated: the clock trees and data nets are
+  not, since a glitch there is judged by timing (sign-off) rather than
+  by state loss.
+- The one flop whose D pin hangs on a reset-tree net is loaded but not
+  judged, since a glitch at D acts only at a clock edge.
+- Parasitics are the flow's extraction scaled to each corner, not the
+  sign-off command's own files; pin capacitance is in the cells that the
+  deck instantiates, not in the lumped loads, which makes those loads
+  lighter than the layout's.
+- A glitch that still passed the bound three levels down would fail the
+  check rather than be followed further; no run needed more than one level.

@@ -141,9 +141,19 @@ Open items and known weaknesses:
 - Crosstalk is not checked by sign-off. The layout tool's repair estimates
   that switching neighbours could move one net of the core reset tree
   (net29349, a 150 um Metal5 hop between two buffers) by 0.62 of the
-  supply in the base and 0.63 in the saturation revision (stage logs of
-  the layouts of commit 7b67bd1); this was not checked with another tool
-  (doc/integration.rst, section 10).
+  supply in the base and 0.63 in the saturation revision. The own check
+  `make reset-noise` simulates every net of the reset trees at transistor
+  level (ngspice, the kit's cells and models, slow and fast corners), with
+  all coupled neighbours switching at once: it passed on all three
+  revisions (runs noise-base-1, noise-eco-1, noise-metal-1 on the layouts
+  of the DEFs above, commit 6ec6913): net29349 dips by 0.73 of the supply
+  at its receiver and the receiver's output by 0.01, no flop lost its
+  level, and no glitch passed a receiving cell by more than 0.085 of the
+  supply; with ten times its coupling the named net fails the check
+  (noise-fault-1). The check is a bound without timing windows, is no
+  sign-off, and covers the reset trees alone; crosstalk on data and clock
+  nets stays unchecked (doc/integration.rst, section 10;
+  runs/reset_noise.rst).
 - The 1.1 clock tree is about 0.8 ns later than 1.0's on the final
   layouts. Without the spare stage it returns to 1.0's (3.613 against
   3.548 ns at the tree stage, run cts-nospare-2, a clone of main with an
@@ -240,7 +250,11 @@ layout fails unless every spare cell stands fixed and tied, or is listed
 as used. `make signoff SIGNOFF_ARGS=--record` also writes runs/signoff.csv;
 the release bars run in a make signoff of their own (`make signoff
 SIGNOFF_ARGS=--release`, run full-11), since the command refuses them
-together with `--record`. Three runs side by side
+together with `--record`. Apart from make signoff, `make reset-noise
+REVISION=base` (or metal, eco) simulates every reset-tree net of a final
+layout at transistor level, about 22 minutes on 10 jobs, and `make
+reset-noise-fault` must see it fail on a net with ten times its coupling
+(runs/reset_noise.rst). Three runs side by side
 with the crossing proof ran this 48 GB machine out of memory twice (full-8
 and full-9), so the saturation revision's run starts when the base's
 ends.
@@ -272,8 +286,8 @@ rule is approved.
 
 The project needs the `signoff` command, which is its sign-off, together
 with the synthesis, layout, simulation and equivalence tools named in
-tools/README.rst, OpenROAD, KLayout, Yosys with SymbiYosys, Verilator and
-Python 3. Only SIGNOFF PASS counts as signed off.
+tools/README.rst, OpenROAD, KLayout, Yosys with SymbiYosys, Verilator,
+ngspice (the reset-tree crosstalk check) and Python 3. Only SIGNOFF PASS counts as signed off.
 
 ## Layout of the repository
 
