@@ -696,23 +696,37 @@ corners. The following are not checked by the block, or are open in it.
 - Any timing relation between ``clk`` and ``hclk`` outside the block.
 - The design rules where the chip's TopMetal2 straps and TopVia2 cuts meet
   the block's stripes.
-- Crosstalk on data and clock nets. No sign-off check measures it, and
-  no own check covers those nets. On the reset trees an own check stands
-  in: the layout tool's repair steps estimate crosstalk on nets that lead
-  to set or reset pins, and their last estimate on the routed base (the
-  routed ECO stage, tools/logs/crosstalk_warnings.txt) names one net,
-  net29349, a 150 um Metal5 hop of the core reset tree between two
-  sg13g2_buf_2 buffers, which switching neighbours could move by 0.62 of
-  the supply (0.63 in the saturation revision). ``make reset-noise``
-  simulates every net of the reset trees at transistor level, with the
-  kit's cells and models at the slow and fast corners, its driver held and
-  every coupled neighbour switching at once as an ideal step and then a
-  ramp, and its loads as cells. It passed on all three revisions (runs
-  noise-base-1, noise-eco-1 and noise-metal-1, runs/reset_noise.rst):
+- Crosstalk on data nets. No sign-off check measures crosstalk, and no
+  own check covers data nets: neither a glitch at a register's D nor a
+  coupled change of delay. On the reset and clock trees own checks stand
+  in (runs/reset_noise.rst). The layout tool's repair steps estimate
+  crosstalk on nets that lead to set or reset pins, and their last
+  estimate on the routed base (the routed ECO stage, tools/logs/
+  crosstalk_warnings.txt) names one net, net29349, a 150 um Metal5 hop of
+  the core reset tree between two sg13g2_buf_2 buffers, which switching
+  neighbours could move by 0.62 of the supply (0.63 in the saturation
+  revision). ``make reset-noise`` simulates every net of the reset trees
+  at transistor level, with the kit's cells and models at the slow and
+  fast corners, its driver held, every coupled neighbour switching at once
+  as an ideal step and then a ramp, and its loads as cells. It passed on
+  all three revisions (runs noise-base-1, noise-eco-1 and noise-metal-1):
   net29349 dips by 0.73 of the supply at its receiver's input, and the
   receiver's output moves by 0.01; over all 2,629 nets no flop lost its
   level, and no glitch passed a receiving cell by more than 0.085 of the
   supply (three nets were judged with their receiving inverter's own net
-  in full, since with a lumped load it let 0.13 to 0.21 through). The check reads no timing windows, so it is a bound; with ten
-  times its coupling the named net fails it. A later base release could
-  still give that hop a stronger driver or wider spacing.
+  in full, since with a lumped load it let 0.13 to 0.21 through). With ten
+  times its coupling the named net fails the check. ``make clock-noise``
+  does the same for the 2,530 nets of the clock trees, each held high and
+  low, and fails on a register that takes a false edge: no register did,
+  and no buffer's or gate's output moved by more than 0.068 of the supply
+  (runs clock-noise-base-1 and -2, clock-noise-metal-1, clock-noise-eco-1;
+  a revision runs the nets that differ from the base's). Both checks are
+  bounds without timing windows. The SRAMs' clock pins see up to 0.26 of
+  the supply; the kit has no transistor netlist of the macros, so that
+  glitch is reported and not judged. A later base release could still
+  give the named hop a stronger driver or wider spacing.
+- A clock buffer without load. The tree builder left one sg13g2_buf_8,
+  tree_split_037613 on clknet_27_1_0_clk, driving a net with no load and
+  no wire (tree_split_037154) in all three revisions. It costs its own
+  switching power and a little load on its input net, which the timing
+  and power figures include; it was found by the clock-tree check.

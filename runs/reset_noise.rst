@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. reset_noise.rst : crosstalk on the reset trees, transistor-level runs
+.. reset_noise.rst : crosstalk on the reset and clock trees, transistor-level runs
 .. ===========================================================================
 
-==================================================
-Run record: crosstalk on the reset trees
-==================================================
+=============================================================
+Run record: crosstalk on the reset trees and the clock trees
+=============================================================
 
 Sign-off measures no crosstalk. The layout tool's repair steps estimate it
 on nets ahead of set and reset pins, by charge sharing, and their last
@@ -125,9 +125,9 @@ after it (net30674, slow).
 - It bounds the glitch with every neighbour switching at once, as a step,
   at the same supply; it reads no timing windows, so it cannot say how
   likely a glitch is, only that even the bound passes.
-- Only the reset trees are simulated: the clock trees and data nets are
-  not, since a glitch there is judged by timing (sign-off) rather than
-  by state loss.
+- The reset trees and, in section 6, the clock trees are simulated. Data
+  nets are not: neither a glitch at a register's D nor a coupled change
+  of delay is checked by it.
 - The one flop whose D pin hangs on a reset-tree net is loaded but not
   judged, since a glitch at D acts only at a clock edge.
 - Parasitics are the flow's extraction scaled to each corner, not the
@@ -136,3 +136,78 @@ after it (net30674, slow).
   lighter than the layout's.
 - A glitch that still passed the bound three levels down would fail the
   check rather than be followed further; no run needed more than one level.
+
+6 The clock trees
+=================
+
+A glitch on a clock net between its edges can clock a register once too
+often. ``make clock-noise`` (tests/noise/clock_noise.py, commit 61f97e3)
+runs the same kind of simulation on every net of the clock trees, traced
+back from the registers' and SRAMs' clock pins through buffers, inverters
+and clock gates: 2,530 nets in the base. Each net is held high and low in
+turn (its driver's input takes that level from the other one before the
+run, so that clock gates latch their enable), and its neighbours switch
+away from that level as a step and then as a ramp. Each register on the
+net is reset beforehand with D high, so that a false edge raises its
+output; a buffer, inverter or enabled clock gate drives its own net as in
+section 1. A net fails when a register's output moves by more than half
+the supply or a buffer's or gate's glitch exceeds 0.1 of the supply. The
+kit has no transistor netlist of the SRAMs: their clock pins carry the
+pin capacitance of the macro's slow view, and their glitch is reported,
+not judged.
+
+On a revision built on the base's database, only the clock-tree nets
+whose driver, loads or parasitics differ from the base's, and the nets one
+cell above them, are run (tests/noise/changed_nets.py); the rest are the
+same circuits as in the base. The comparison lists 0 nets for the base
+against itself.
+
+.. list-table:: Runs of the clock-tree check
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - clock-noise-fault-1
+     - ``make clock-noise-fault NOISE_JOBS=4``: clknet_leaf_156_clk of the base with sixty times its coupling
+     - CLOCK NOISE FAIL as required: its registers take a false edge (20 items over the bound); clock-noise-fault PASS. With twenty times its coupling (a trial run) the net still passed, with 0.83 of the supply at the clock pins for too short a time to clock them.
+   * - clock-noise-base-1
+     - ``make clock-noise REVISION=base NOISE_JOBS=10``
+     - CLOCK NOISE FAIL: 2,529 nets passed, 1 could not be simulated (below); 2,941 s on 10 jobs
+   * - clock-noise-base-2
+     - tests/noise/clock_noise.py of commit 61f97e3 with ``--only clknet_27_1_0_clk`` on the base
+     - CLOCK NOISE PASS: that net, held high and low at both corners; 0.017 of the supply after its loads
+   * - clock-noise-metal-1
+     - ``make clock-noise REVISION=metal NOISE_JOBS=10``
+     - CLOCK NOISE PASS: the 142 of 2,530 nets that differ from the base's; worst after a load 0.026 of the supply; 174 s on 10 jobs
+   * - clock-noise-eco-1
+     - ``make clock-noise REVISION=eco NOISE_JOBS=10``
+     - CLOCK NOISE PASS: the 803 of 2,530 nets that differ from the base's; worst after a load 0.046, at a load pin 0.661, at an SRAM clock pin 0.224 (not judged); 692 s on 10 jobs
+
+The runs ran beside run drc-extra-9, as those of section 2 did. Runs
+clock-noise-fault-1 and clock-noise-base-1 were made with the script before commit 61f97e3,
+which adds only the handling of the case below. One buffer of the base's
+clock tree, tree_split_037613 (sg13g2_buf_8 on clknet_27_1_0_clk), drives
+a net with no load and no wire (tree_split_037154), which the SPEF does
+not list, and the script stopped on it for its parent net at each level
+and corner. Commit 61f97e3 loads such an output with its own pin alone, and
+clock-noise-base-2 ran that parent net again. Every other net's result of
+clock-noise-base-1 stands, since the change touches no other deck; no make
+clock-noise of the whole base has run with the committed script. The
+buffer stands in all three revisions: the tree builder left it behind, it
+costs its own switching power and a little load on clknet_27_1_0_clk, and
+it is listed in the integration guide (section 10).
+
+.. code-block:: text
+
+   worst after a load: clknet_36_13_0_clk held 1 at slow, 0.068 of the supply (glitch 0.591 at its load pins)
+   worst at a load pin: clknet_43_26__f_clk held 1 at slow, 0.663 of the supply
+   SRAM clock pins, not judged: worst glitch 0.262 of the supply at u_line_r1_h0.u_sram/A_CLK (sram_clock_2_out, held 1, slow)
+
+No clock net needed a level of its loads in full: no buffer's or gate's
+lumped output passed 0.1 of the supply, and no register took a false edge.
+56 of the 10,116 runs see over half the supply at a load pin, far fewer
+than on the reset trees, whose drivers are weaker. The glitch at the SRAMs'
+clock pins, up to 0.262 of the supply, is not judged: the macros' input
+stage is not in the kit, so the check does not cover them.
+

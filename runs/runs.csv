@@ -98,3 +98,9 @@ noise-base-1,2026-12-24,6ec6913 (working tree: same code),make reset-noise REVIS
 noise-fault-1,2026-12-24,6ec6913 (working tree: same code),make reset-noise-fault: net29349 with ten times its coupling fails as required (82 flops three levels down lose their level),,,,,,,,,runs/reset_noise.rst
 noise-eco-1,2026-12-24,6ec6913 (working tree: same code),make reset-noise REVISION=eco on 10 jobs beside drc-extra-9: NOISE PASS; 2629 nets; worst after a load 0.085; 1290 s,,,,,,,,,runs/reset_noise.rst
 noise-metal-1,2026-12-24,6ec6913 (working tree: same code),make reset-noise REVISION=metal on 10 jobs beside drc-extra-9: NOISE PASS; 2629 nets; worst after a load 0.085; 1292 s,,,,,,,,,runs/reset_noise.rst
+ci-24,2026-12-24,8f6157a,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 9 min 44 s beside drc-extra-9,,,,,,,,,runs/reset_noise.rst
+clock-noise-fault-1,2026-12-24,61f97e3 (working tree before its loadless-net handling),make clock-noise-fault: clknet_leaf_156_clk with sixty times its coupling fails as required (its registers take a false edge),,,,,,,,,runs/reset_noise.rst
+clock-noise-base-1,2026-12-24,61f97e3 (working tree before its loadless-net handling),make clock-noise REVISION=base on 10 jobs beside drc-extra-9: CLOCK NOISE FAIL; 2529 of 2530 nets passed and clknet_27_1_0_clk could not be simulated (a tree buffer drives a net with no load and no wire); worst after a load 0.068; 2941 s,,,,,,,,,runs/reset_noise.rst
+clock-noise-base-2,2026-12-24,61f97e3,clock_noise.py --only clknet_27_1_0_clk on the base: CLOCK NOISE PASS; 0.017 after its loads,,,,,,,,,runs/reset_noise.rst
+clock-noise-metal-1,2026-12-24,61f97e3,make clock-noise REVISION=metal on 10 jobs: CLOCK NOISE PASS on the 142 nets that differ from the base's; 174 s,,,,,,,,,runs/reset_noise.rst
+clock-noise-eco-1,2026-12-24,61f97e3,make clock-noise REVISION=eco on 10 jobs: CLOCK NOISE PASS on the 803 nets that differ from the base's; 692 s,,,,,,,,,runs/reset_noise.rst

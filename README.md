@@ -141,19 +141,30 @@ Open items and known weaknesses:
 - Crosstalk is not checked by sign-off. The layout tool's repair estimates
   that switching neighbours could move one net of the core reset tree
   (net29349, a 150 um Metal5 hop between two buffers) by 0.62 of the
-  supply in the base and 0.63 in the saturation revision. The own check
-  `make reset-noise` simulates every net of the reset trees at transistor
-  level (ngspice, the kit's cells and models, slow and fast corners), with
-  all coupled neighbours switching at once: it passed on all three
-  revisions (runs noise-base-1, noise-eco-1, noise-metal-1 on the layouts
-  of the DEFs above, commit 6ec6913): net29349 dips by 0.73 of the supply
-  at its receiver and the receiver's output by 0.01, no flop lost its
-  level, and no glitch passed a receiving cell by more than 0.085 of the
-  supply; with ten times its coupling the named net fails the check
-  (noise-fault-1). The check is a bound without timing windows, is no
-  sign-off, and covers the reset trees alone; crosstalk on data and clock
-  nets stays unchecked (doc/integration.rst, section 10;
-  runs/reset_noise.rst).
+  supply in the base and 0.63 in the saturation revision. Two own checks
+  simulate the trees at transistor level (ngspice, the kit's cells and
+  models, slow and fast corners), with all coupled neighbours switching
+  at once. `make reset-noise` passed on all three revisions (runs
+  noise-base-1, noise-eco-1, noise-metal-1 on the layouts of the DEFs
+  above, commit 6ec6913): net29349 dips by 0.73 of the supply at its
+  receiver and the receiver's output by 0.01, no flop lost its level, and
+  no glitch passed a receiving cell by more than 0.085 of the supply; with
+  ten times its coupling the named net fails it (noise-fault-1). `make
+  clock-noise` found no register taking a false edge on the 2,530
+  clock-tree nets, and no buffer's or gate's output moving by more than
+  0.068 of the supply (runs clock-noise-base-1 and -2, clock-noise-metal-1,
+  clock-noise-eco-1, commit 61f97e3; the first base run stopped on one
+  net whose buffer drives nothing, which clock-noise-base-2 ran again with
+  the committed script); with sixty times the coupling of a leaf net its
+  registers take a false edge (clock-noise-fault-1). The glitch at the
+  SRAMs' clock pins (up to 0.26 of the supply) is not judged, since the
+  kit has no transistor netlist of the macros. Both checks are bounds
+  without timing windows and no sign-off; crosstalk on data nets stays
+  unchecked (doc/integration.rst, section 10; runs/reset_noise.rst).
+- The base's clock tree holds one buffer that drives nothing
+  (tree_split_037613, sg13g2_buf_8, in all three revisions), left by the
+  tree builder; it costs its own switching power and a little load on
+  its input net (doc/integration.rst, section 10).
 - The 1.1 clock tree is about 0.8 ns later than 1.0's on the final
   layouts. Without the spare stage it returns to 1.0's (3.613 against
   3.548 ns at the tree stage, run cts-nospare-2, a clone of main with an
@@ -253,8 +264,10 @@ SIGNOFF_ARGS=--release`, run full-11), since the command refuses them
 together with `--record`. Apart from make signoff, `make reset-noise
 REVISION=base` (or metal, eco) simulates every reset-tree net of a final
 layout at transistor level, about 22 minutes on 10 jobs, and `make
-reset-noise-fault` must see it fail on a net with ten times its coupling
-(runs/reset_noise.rst). Three runs side by side
+reset-noise-fault` must see it fail on a net with ten times its coupling;
+`make clock-noise` and `make clock-noise-fault` do the same for the clock
+trees, about 49 minutes on 10 jobs for the base, and a revision runs only
+the nets that differ from the base's (runs/reset_noise.rst). Three runs side by side
 with the crossing proof ran this 48 GB machine out of memory twice (full-8
 and full-9), so the saturation revision's run starts when the base's
 ends.
@@ -287,7 +300,7 @@ rule is approved.
 The project needs the `signoff` command, which is its sign-off, together
 with the synthesis, layout, simulation and equivalence tools named in
 tools/README.rst, OpenROAD, KLayout, Yosys with SymbiYosys, Verilator,
-ngspice (the reset-tree crosstalk check) and Python 3. Only SIGNOFF PASS counts as signed off.
+ngspice (the crosstalk checks of the reset and clock trees) and Python 3. Only SIGNOFF PASS counts as signed off.
 
 ## Layout of the repository
 
