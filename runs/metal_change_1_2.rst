@@ -269,6 +269,17 @@ from the spares, which the base layers fix; the item stays open in
 signoff/pending with the plain route's figure, which is the layout of
 release 1.2.
 
+Other registers that hold the same count were looked at as sources for
+the flag, without a run: the count before it is held
+(u_moments.npix[10:0]) and the record register's own npix field after the
+load (record_words[26:16]). Read from the base DEF, their cells stand 220
+to 380 um from the centre of the parameters group (straight line), against
+141 to 363 um for npix_held[10:0]; all but u_moments.npix[0] lie in the
+same corner of the core as npix_held, about 600 um or more from any other group.
+No source is nearer a spare as a whole, and the record field could serve
+only through logic between the register and the rec_data[42] port, which
+would make that output combinational; so none was tried.
+
 A later base release would place a spare group beside the record register
 and the held event registers, with a few more buffers, so that such a
 change keeps its wires short.
