@@ -313,3 +313,41 @@ session; with that, the command gave no verdict. LU.c and LU.c1 stay
 unchecked by sign-off on the 1.1 GDS, and so on release 1.2's, and the
 item stays in signoff/pending as a fault of the command, with the own
 tiled check of section 6 standing in.
+
+8 Sixth run on the 1.1 base (drc-extra-9)
+=========================================
+
+The command is still version 1.6d, and its latch-up script
+(drc/extra4.log.cmd) is the same flat one-thread run of the kit's deck.
+The group was run once more, since a fault of the command is to be tried
+again each session. Run drc-extra-9 (``signoff run
+signoff/ipe_drc_extra.toml --only drc -j 4 --out build/drc_extra_base9``)
+started at 11:28 on the GDS streamed from the base DEF of sha256
+eaa061ff... (full-7, full-9, full-11); its rule groups started at 11:41.
+No sign-off run ran beside it. The project's crosstalk runs did
+(runs/reset_noise.rst): trial runs from 11:48 to 12:43, whose simulator
+used two threads a job, so that the one-minute load reached 16 of 15
+cores at one reading, and then runs of 10 single-thread jobs from 13:19 to
+16:02, with two CI runs (ci-24, ci-25). The latch-up group's process
+showed 100% of one core at each reading; its front-end group took 268
+minutes here against 256 alone in drc-extra-7.
+
+.. list-table:: Extra rule groups, drc-extra-9
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - main rules (front, back, wells)
+     - 0 markers (41, 540 and 9 rules), ended between 12:43 and 12:56
+   * - extra 1, 2, 3, 5
+     - 0 markers, ended between 12:11 and 12:34
+   * - extra 0 (front-end rules)
+     - 0 markers (179 rules reported), 268 minutes, ended at 16:09
+   * - extra 4 (LU.c, LU.c1)
+     - not ended; stopped at 16:54 after 313 minutes
+
+The latch-up group was stopped so that the results could land within the
+session, which the command then ends with no verdict. No run of that
+group on the 1.1 GDS has ended, the longest stopped after 365 minutes
+(drc-extra-7); the item stays in signoff/pending as a fault of the
+command, and the own tiled check of section 6 stands in.

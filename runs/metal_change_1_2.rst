@@ -272,7 +272,7 @@ release 1.2.
 Other registers that hold the same count were looked at as sources for
 the flag, without a run: the count before it is held
 (u_moments.npix[10:0]) and the record register's own npix field after the
-load (record_words[26:16]). Read from the base DEF, their cells stand 220
+load (record_words[26:16]). Read from the base database, their cells stand 220
 to 380 um from the centre of the parameters group (straight line), against
 141 to 363 um for npix_held[10:0]; all but u_moments.npix[0] lie in the
 same corner of the core as npix_held, about 600 um or more from any other group.

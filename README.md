@@ -53,9 +53,13 @@ after 21 minutes, since make signoff did not yet build release 1.2's
 netlist from its patched RTL before the sign-off runs; commit cc0b623
 makes both patched netlists its prerequisites. `.ci/run` (`make ci`)
 passed from a clean clone of commit cc0b623 with an empty home (run
-ci-21, 11 steps in 10 min 39 s) and of commit f027a6f (run ci-22, 11
-steps in 10 min 32 s); the commits after cc0b623 change documents, run
-records and the pending list only.
+ci-21, 11 steps in 10 min 39 s), of commit f027a6f (run ci-22, 11
+steps in 10 min 32 s) and of commit 7eb8ba2 (run ci-25, 11 steps in 9
+min 39 s). The commits after cc0b623 change documents, run records and
+the pending list, and add the crosstalk checks of the reset and clock
+trees (tests/noise, make targets run apart from make signoff and CI);
+they change no RTL, layout script, constraint or sign-off configuration,
+so the layouts and the figures of full-11 stand.
 
 - signoff/ipe.toml, the 1.1 base layers that every revision starts from:
   SIGNOFF PASS at the release bars, 29 checks passed with the record
@@ -116,7 +120,7 @@ Open items and known weaknesses:
   no other sign-off run beside it, stopped so that the results could
   land); run drc-extra-8, with the same command (version 1.6d) and the
   same flat one-thread script, was stopped after 313 minutes the same
-  way; every other
+  way, and run drc-extra-9 after 313 minutes; every other
   extra group found no marker (runs/drc_extra.rst). This stands in
   signoff/pending as a fault of the command ('tool:'), and an own check
   stands in for it: `make drc-latchup` runs the same two rules, cut
@@ -182,7 +186,7 @@ eco/rtl.patch as well. The outline is a core of
 
 ## Targets
 
-The figures come from run full-11 (`make signoff SIGNOFF_ARGS=--release`, commit cc0b623), each read from the sign-off report of its configuration or from make's output; the extra DRC rules from runs drc-extra-7 and drc-extra-8 (GDS of the same base DEF) and the own latch-up runs lu-tiles-1 and lu-tiles-eco-1 (commit 495180d).
+The figures come from run full-11 (`make signoff SIGNOFF_ARGS=--release`, commit cc0b623), each read from the sign-off report of its configuration or from make's output; the extra DRC rules from runs drc-extra-7, drc-extra-8 and drc-extra-9 (GDS of the same base DEF) and the own latch-up runs lu-tiles-1 and lu-tiles-eco-1 (commit 495180d).
 
 | Target | Specification | 1.1 base | Release 1.2 | Saturation revision on 1.2 | State |
 |---|---|---|---|---|---|
@@ -196,7 +200,7 @@ The figures come from run full-11 (`make signoff SIGNOFF_ARGS=--release`, commit
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | 0 markers | met |
 | Load limit | 64 fF a driver (design SDC) | met | 12 pins over, 119.2 fF worst | met (release 1.2's spares moved beside their registers) | open on 1.2 |
 | LVS | clean | clean | clean | clean | met |
-| DRC, extra rules | no marker | every group but the latch-up rules 0 markers (drc-extra-7, drc-extra-8); LU.c and LU.c1 not ended by sign-off; own tiled run 0 markers (lu-tiles-1, full-11) | front-end layers of 1.1 (mask report) | latch-up rules by the own tiled run 0 markers (lu-tiles-eco-1, full-11); other extra rules not run | open (latch-up rules in sign-off) |
+| DRC, extra rules | no marker | every group but the latch-up rules 0 markers (drc-extra-7, drc-extra-8, drc-extra-9); LU.c and LU.c1 not ended by sign-off; own tiled run 0 markers (lu-tiles-1, full-11) | front-end layers of 1.1 (mask report) | latch-up rules by the own tiled run 0 markers (lu-tiles-eco-1, full-11); other extra rules not run | open (latch-up rules in sign-off) |
 | Throughput, latency | an event every 4,096 cycles, record exactly 4,096 cycles after the last word | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | 4,096, 4,096 to 4,096 | met |
 | Cells | about 31,000; a change in metal adds none; the saturation revision at most 250 added and 400 moved | 31,645 at synthesis, 6,897 flops | 0 added, removed, moved or resized; 12 spares used | 233 added, 12 moved (release 1.2's spares) | met |
 | Nets routed anew | reported | | 34 (31 connected by the change, 3 that lay over used spare pins) | 752 against release 1.2 | reported |
@@ -292,7 +296,7 @@ rule is approved.
 | Version | Commit | Signed off by | Changes |
 |---|---|---|---|
 | 1.0 | 9215a6a | run full-5 (`make signoff` of commit fbe6479), confirmed by full-6 (commit 95ee54f) | first release of both revisions; the extra DRC rules were run on the base GDS only, and the crossing proof's delivery task ended undecided in full-6 |
-| 1.2 | cc0b623, which makes the release's sign-off reproducible from a clean clone (the layouts are those of 495180d); later commits change documents, run records and the pending list only | not signed off: run full-11 (`make signoff SIGNOFF_ARGS=--release` of commit cc0b623) gave signoff/ipe_metal.toml SIGNOFF FAIL at the release bars on the load limit alone (119.2 fF against 64; three routes of different kind missed it), and SIGNOFF PASS for signoff/ipe.toml and signoff/ipe_eco.toml, with the record of full-9 and full-9-eco | small-image flag in record word 0 bit 42 by a change in metal with 12 spares (7 masks: Metal1 to Metal4, Via1 to Via3); saturation revision rebuilt on it, with those spares moved beside their registers; clock gate bench outside sign-off; proofs that must fail near hrdata; mask report; own tiled check of the latch-up rules, which sign-off cannot end |
+| 1.2 | cc0b623, which makes the release's sign-off reproducible from a clean clone (the layouts are those of 495180d); later commits change documents, run records and the pending list, and add the crosstalk checks of the reset and clock trees, run apart | not signed off: run full-11 (`make signoff SIGNOFF_ARGS=--release` of commit cc0b623) gave signoff/ipe_metal.toml SIGNOFF FAIL at the release bars on the load limit alone (119.2 fF against 64; three routes of different kind missed it), and SIGNOFF PASS for signoff/ipe.toml and signoff/ipe_eco.toml, with the record of full-9 and full-9-eco | small-image flag in record word 0 bit 42 by a change in metal with 12 spares (7 masks: Metal1 to Metal4, Via1 to Via3); saturation revision rebuilt on it, with those spares moved beside their registers; clock gate bench outside sign-off; proofs that must fail near hrdata; mask report; own tiled check of the latch-up rules, which sign-off cannot end |
 | 1.1 | 9651aff; later commits change documents, run records, an equivalence-job option whose default job is unchanged, an analysis script and a separate mutant configuration, not the build or the signed-off configurations | run full-7 (`make signoff SIGNOFF_ARGS=--record` of commit 9651aff) | spare-cell groups and clock-leaf room in the base; the saturation revision rebuilt on it (234 cells added, 0 moved, flags 78 to 93 um from their leaves); delivery task of the crossing proof restructured; gate-window bench; extra DRC rules on both GDS (runs drc-extra-2 to -5), the latch-up rules unfinished |
 
 ## Tools
