@@ -106,3 +106,4 @@ clock-noise-metal-1,2026-12-24,61f97e3,make clock-noise REVISION=metal on 10 job
 clock-noise-eco-1,2026-12-24,61f97e3,make clock-noise REVISION=eco on 10 jobs: CLOCK NOISE PASS on the 803 nets that differ from the base's; 692 s,,,,,,,,,runs/reset_noise.rst
 ci-25,2026-12-24,7eb8ba2,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 9 min 39 s beside drc-extra-9,,,,,,,,,runs/reset_noise.rst
 drc-extra-9,2026-12-24,7eb8ba2 (same DEF as full-7 and full-11),DRC with the kit's extra rules on the 1.1 base (patience 3) beside the crosstalk runs and two CI runs: 0 markers in every ended group; extra 0 in 268 minutes; LU.c and LU.c1 stopped unfinished after 313 minutes,,,,,,,,,runs/drc_extra.rst
+ci-26,2026-12-24,33be6ed,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 9 min 27 s alone on the machine,,,,,,,,,runs/reset_noise.rst

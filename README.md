@@ -54,8 +54,9 @@ netlist from its patched RTL before the sign-off runs; commit cc0b623
 makes both patched netlists its prerequisites. `.ci/run` (`make ci`)
 passed from a clean clone of commit cc0b623 with an empty home (run
 ci-21, 11 steps in 10 min 39 s), of commit f027a6f (run ci-22, 11
-steps in 10 min 32 s) and of commit 7eb8ba2 (run ci-25, 11 steps in 9
-min 39 s). The commits after cc0b623 change documents, run records and
+steps in 10 min 32 s), of commit 7eb8ba2 (run ci-25, 11 steps in 9
+min 39 s) and of commit 33be6ed (run ci-26, 11 steps in 9 min 27 s);
+later commits change run records and this file only. The commits after cc0b623 change documents, run records and
 the pending list, and add the crosstalk checks of the reset and clock
 trees (tests/noise, make targets run apart from make signoff and CI);
 they change no RTL, layout script, constraint or sign-off configuration,
