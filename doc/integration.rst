@@ -322,7 +322,9 @@ supply pins are the TopMetal1 stripes of section 7.
 ========
 
 The block has two clocks, asynchronous to each other. Both run at 25 MHz in
-scan shift.
+scan shift. ``hclk`` may stop while ``hresetn`` is high. The core keeps
+running with the last threshold word it captured, and delivery resumes when
+``hclk`` runs again.
 
 .. list-table:: Clocks
    :header-rows: 1

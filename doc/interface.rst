@@ -222,13 +222,17 @@ While ``rst_n`` is low, and from the first cycle in which it is low:
 - The core threshold copy is marked not loaded: events use the default
   thresholds (seed 600, boundary 120) until the core has captured a
   threshold word through the crossing after the reset.
-- The AHB slave keeps running. From the reset until the fabric has loaded a
-  status bundle that the core captured after the reset, STATUS.CORE_RESET
-  reads 1 and the counter registers read zero.
+- The AHB slave keeps running. From at most 5 ``hclk`` cycles after the
+  reset, or after the fabric's release if that is later, until the fabric
+  has loaded a status bundle that the core captured after the reset,
+  STATUS.CORE_RESET reads 1 and the counter registers read zero.
 
 ``rst_n`` must stay low for at least two ``clk`` cycles. The core leaves
 reset on the first rising edge of ``clk`` after ``rst_n`` rises, and a word
 at the port in that cycle is taken: a start word there opens an event.
+Within 20 ``hclk`` cycles of the release, with the fabric out of reset, the
+core captures a threshold word and the fabric loads a status bundle
+captured after the reset.
 
 5.2 Fabric reset alone
 ----------------------
@@ -242,6 +246,10 @@ While ``hresetn`` is low:
   Until then the core keeps the last threshold word it captured.
 - The core keeps running: events are accepted, processed and sent without
   a break.
+
+With the core running, the counters and STATUS read 0 after the release
+until the fabric has loaded its first status bundle, at most 20 ``hclk``
+cycles later.
 
 ``hresetn`` must stay low for at least two ``hclk`` cycles. The slave leaves
 reset on the first rising edge of ``hclk`` after ``hresetn`` rises, and a
@@ -263,7 +271,9 @@ response (``hreadyout`` low with ``hresp`` high, then ``hreadyout`` high
 with ``hresp`` high) and changes nothing. A write to a read-only register is
 ignored with an OKAY response. ``haddr[1:0]`` is not decoded for word
 accesses. ``hrdata`` is zero except in the data phase of a read with an OKAY
-response; it is zero in both cycles of an ERROR response.
+response; it is zero in both cycles of an ERROR response. Outside its own
+data phases the slave drives ``hreadyout`` high, ``hresp`` OKAY and
+``hrdata`` zero.
 
 6.2 Registers
 -------------
@@ -302,12 +312,14 @@ The register map is below. Counters wrap.
    * - 0x10
      - STATUS
      - RO
-     -
+     - 0
      - [0] CORE_RESET, [1] THRESH_LOADED (the core has captured a
        threshold word since its reset), [31:2] zero
 
 The counters and STATUS[1] are copies of the core's status bundle and lag
-the core by up to 20 ``hclk`` cycles.
+the core by up to 20 ``hclk`` cycles. All counters and STATUS[1] come from
+one bundle, and a read never returns an older bundle than an earlier read
+since the last fabric reset.
 
 6.3 Where requests meet
 -----------------------
@@ -329,7 +341,8 @@ the core by up to 20 ``hclk`` cycles.
        event never uses a mix of two words
    * - Counter read while the core counts
      - returns a value that the counter held within the last 20 ``hclk``
-       cycles; the order is free
+       cycles, and never one from an older bundle than an earlier read
+       (section 6.2)
    * - Record words 4,096 to 4,099 of one event and cycle 0 of the next
      - both proceed; the record leaves whole
    * - Core reset during a record

@@ -748,10 +748,11 @@ cleaned with the defaults.
 
 A synchronized copy of the core's reset state tells the fabric when the core
 is in reset. The status bundle's valid flag is cleared by core reset. From
-the moment the fabric sees the core in reset until it takes a status bundle
-marked valid, the status register shows the core in reset and the counters
-read zero, so a counter never shows a value from before the latest core
-reset once that reset has been seen.
+the time that the interface specification, section 5.1, gives after a core
+reset until the fabric takes a status bundle marked valid, the status
+register shows the core in reset and the counters read zero, so a counter
+never shows a value from before the latest core reset once that reset has
+been seen.
 
 10 Memories
 ===========
