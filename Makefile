@@ -211,8 +211,9 @@ METAL_SIGNOFF := signoff/ipe_metal.toml
 ECO_SIGNOFF  := signoff/ipe_eco.toml
 
 # The project's own checks on each final layout and netlist follow: clock
-# insertion, skew and SRAM lead, pin order, the hand-off views and their
-# check, the scan flush and the four-state reset run, each change's
+# insertion, skew and SRAM lead, the scan enable's timed paths in shift mode,
+# pin order, the hand-off views and their check, the scan enable report's
+# fault, the scan flush and the four-state reset run, each change's
 # equivalence proof and the proof that must find a swapped gate, the mask
 # report of release 1.2 and its fault, the kit's latch-up rules in tiles on
 # the base's GDS (whose front-end layers release 1.2 keeps) and the
@@ -233,9 +234,11 @@ signoff: $(FINAL).gds $(POWER_SOURCES) $(METAL_FINAL).gds $(METAL_SOURCES)/desig
 	cat $(BUILD)/signoff_base.log $(BUILD)/signoff_metal.log $(BUILD)/signoff_eco.log; \
 	for revision in base metal eco; do \
 	    $(MAKE) clock-report REVISION=$$revision || status=1; \
+	    $(MAKE) scan-enable-report REVISION=$$revision || status=1; \
 	    $(MAKE) check-pins REVISION=$$revision || status=1; \
 	    $(MAKE) views REVISION=$$revision && $(MAKE) check-views REVISION=$$revision || status=1; \
 	done; \
+	$(MAKE) scan-enable-report-fault || status=1; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) metal-scan-flush || status=1; \
 	$(MAKE) eco-scan-flush || status=1; \

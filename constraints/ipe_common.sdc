@@ -19,10 +19,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Test mode
 # ------------------------------------------------------------------------------
-# Scan enable and test mode are static in each mode: low in functional
-# operation, high while the chains shift.
-set_case_analysis $test_state [get_ports scan_en]
+# test_mode selects the test configuration and is held for the whole of each
+# mode: 0 in functional operation, 1 in scan shift and capture.
 set_case_analysis $test_state [get_ports test_mode]
+
+# scan_en stays 0 throughout functional operation. In test mode it switches
+# between the last shift edge and the capture edge, and back, so the shift
+# mode leaves it free and times it against its budget (South, below).
+if {$test_state == 0} {
+    # Functional operation holds the scan enable at 0.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # On-chip variation
@@ -92,11 +99,21 @@ set_input_delay  {*}$fabric_reference -min 0.0            [get_ports {scan_in[7]
 set_output_delay {*}$fabric_reference -max $fabric_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_reference -min 0.0            [get_ports {scan_out[7]}]
 
+# scan_en and test_mode take 40% of each clock's period. The case analysis
+# above holds test_mode in both modes and scan_en in the functional mode,
+# where these delays time nothing; in the shift mode they time scan_en.
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_reference   -max $core_budget   $test_inputs
 set_input_delay {*}$core_reference   -min 0.0            $test_inputs
 set_input_delay {*}$fabric_reference -max $fabric_budget $test_inputs -add_delay
 set_input_delay {*}$fabric_reference -min 0.0            $test_inputs -add_delay
+
+# scan_en has a budget against each clock, and a register takes it against
+# its own clock. The two clocks are asynchronous, so the delay counted from
+# one clock's edge says nothing at the other clock's registers: those pairs
+# are cut here, and the crossing bounds below do not time them.
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossing

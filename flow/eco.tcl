@@ -47,7 +47,10 @@ unset_dont_touch $reset_nets
 # whose extracted load is over the limit less the margin has its loads cut
 # in two halves along their wider spread, and each half gets a buffer halfway
 # between the driver and the half's centre, so both halves keep about the
-# same delay.
+# same delay. The scan enable's tree below its port net is split in the same
+# way where the repairs leave a net of it over that load: the scan enable
+# switches in test mode, where the shift constraints time it, though the
+# functional constraints that the flow reads hold it at 0.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set limit [expr {$load_limit * (100.0 - $load_margin) / 100.0}]
 
@@ -58,6 +61,7 @@ proc pin_place {pin} {
 
 proc tree_nets_over {limit} {
     set nets {}
+    set names {}
     foreach net [get_nets *] {
         set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $drivers] != 1} continue
@@ -65,6 +69,14 @@ proc tree_nets_over {limit} {
         if {![regexp {^(clkbuf_|sram_clock_tap_|tree_split_)} $driver]} continue
         if {[get_property $net capacitance] > $limit} {
             lappend nets $net
+            dict set names [get_full_name $net] 1
+        }
+    }
+    foreach net [scan_enable_tree] {
+        if {[dict exists $names [get_full_name $net]]} continue
+        if {[get_property $net capacitance] > $limit} {
+            lappend nets $net
+            dict set names [get_full_name $net] 1
         }
     }
     return $nets

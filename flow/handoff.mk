@@ -59,7 +59,7 @@ VIEW_FILES        := $(TOP).gds $(TOP).lef \
                      $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc) \
                      $(TOP).pin_order
 
-.PHONY: views views-eco check-views check-views-eco views-metal check-views-metal clock-report check-pins
+.PHONY: views views-eco check-views check-views-eco views-metal check-views-metal clock-report check-pins scan-enable-report scan-enable-report-fault
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -85,6 +85,42 @@ clock-report: $(HANDOFF_DB).odb $(HANDOFF_DB).spef $(CLOCK_MACRO_VIEWS) flow/rep
 	    grep -q '^report_clocks: .* PASS$$' $$log || status=1; \
 	    grep -q '^report_clocks: ' $$log || tail -5 $$log; \
 	done; exit $$status
+
+# ------------------------------------------------------------------------------
+# Scan enable report
+# ------------------------------------------------------------------------------
+# The shift mode's timed paths from scan_en to every scan flip-flop, clock
+# gate and SRAM enable that it reaches, one session a corner on the final
+# database with the parasitics of the corner's hand-off SPEF. Both corners
+# are always run, and the target fails if either finds a pin without a timed
+# path. The fault runs the report with the functional constraints, which
+# hold scan_en at 0, and passes only if the report then fails on untimed
+# pins.
+SCAN_ENABLE_SDC ?= constraints/$(TOP)_shift.sdc
+
+scan-enable-report: $(HANDOFF_DB).odb $(VIEW_SPEFS) $(CLOCK_MACRO_VIEWS) flow/report_scan_enable.tcl
+	@mkdir -p $(HANDOFF_OUT)/scan_enable
+	@status=0; for corner in slow fast; do \
+	    rc=$(RC_CORNER_slow); [ $$corner = fast ] && rc=$(RC_CORNER_fast); \
+	    log=$(HANDOFF_OUT)/scan_enable/$$corner.$$(basename $(SCAN_ENABLE_SDC) .sdc).log; \
+	    VIEW_DIR=$(HANDOFF_MACROS) CORNERS=$$corner CHECKPOINT_IN=$(HANDOFF_DB).odb \
+	        SCAN_ENABLE_SPEF=$(HANDOFF_OUT)/$(TOP)_$$rc.spef \
+	        SDC_FILE=$(SCAN_ENABLE_SDC) $(PNR) flow/report_scan_enable.tcl > $$log 2>&1 || status=1; \
+	    sed -n '/^scan enable report/,/^report_checks/p' $$log | sed '$$d'; \
+	    grep '^report_scan_enable: ' $$log || { tail -5 $$log; status=1; }; \
+	    grep -q '^report_scan_enable: .* PASS' $$log || status=1; \
+	done; exit $$status
+
+scan-enable-report-fault:
+	@if $(MAKE) --no-print-directory scan-enable-report SCAN_ENABLE_SDC=constraints/$(TOP)_func.sdc; then \
+	    echo "scan-enable-report-fault: FAIL, the report passed with scan_en held at 0"; exit 1; \
+	fi; \
+	for corner in slow fast; do \
+	    grep -q '^report_scan_enable: .* FAIL, [0-9]* pins without a timed path' \
+	        $(HANDOFF_OUT)/scan_enable/$$corner.$(TOP)_func.log || \
+	        { echo "scan-enable-report-fault: FAIL, no untimed-pin verdict at the $$corner corner"; exit 1; }; \
+	done; \
+	echo "scan-enable-report-fault: PASS, the report fails with scan_en held at 0"
 
 # ------------------------------------------------------------------------------
 # Pin edges and order

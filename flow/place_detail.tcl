@@ -10,8 +10,12 @@ set_global_routing_layer_adjustment $signal_layers 0.3
 # ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
-# The scan enable reaches every flop. It is static in both modes, so it is
-# buffered here as a tree for slew and fanout alone.
+# The scan enable reaches every flop. The functional constraints that the
+# flow reads hold it at 0, so this repair sizes its tree for load, slew and
+# fanout and not for timing, and leaves its port net as it is. It switches in
+# test mode, where the shift constraints time it against their 40 ns period;
+# the routed ECO stage splits any net of its tree that extraction puts over
+# the load limit (eco.tcl).
 estimate_parasitics -placement
 repair_design
 

@@ -1,11 +1,35 @@
 # ==============================================================================
-# trees.tcl : reset tree nets and SRAM clock lead
+# trees.tcl : reset and scan enable tree nets and SRAM clock lead
 # ==============================================================================
 
 # Nets of the rst_n tree, through every buffer and inverter below the port
 proc reset_tree {} {
     set nets {}
     set queue [list [get_nets -of_objects [get_ports rst_n]]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        lappend nets $net
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+                lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+    return $nets
+}
+
+# Nets of the scan_en tree below the port's own net, through every buffer
+# and inverter
+proc scan_enable_tree {} {
+    set nets {}
+    set queue {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+            lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
     while {[llength $queue] > 0} {
         set queue [lassign $queue net]
         lappend nets $net
