@@ -500,10 +500,24 @@ change from that arrival on, and no output changes before it.
      - hclk
      - 40% of the period each way
      - 40% of the period each way
-   * - scan_en, test_mode
+   * - scan_en
      - clk and hclk
-     - 40% of each period
-     - 40% of each period
+     - held at 0, no budget
+     - input 16.0 ns against each clock's registers
+   * - test_mode
+     -
+     - held at 0, no budget
+     - held at 1, no budget
+
+``test_mode`` is static: it is set before the clocks run in a mode and held
+while they run. ``scan_en`` is held at 0 in functional operation. In scan
+test it switches between the last shift edge and the capture edge, and
+back, and the shift-mode constraints time it from the port to every scan
+flip-flop, clock gate and SRAM enable against the clock of each: it must
+meet 16.0 ns against ``clk`` at the ``clk`` registers and against ``hclk``
+at the ``hclk`` registers. The clocks are asynchronous, so a change timed
+against one clock is not timed at the other clock's registers
+(section 10).
 
 The block was closed with every input driven as by an sg13g2_buf_4 and
 every output loaded with 20 fF. An output can drive up to 64 fF.
@@ -680,6 +694,13 @@ corners. The following are not checked by the block, or are open in it.
   deck, in tiles, found no marker on the base's GDS, whose front-end
   layers release 1.2 keeps, nor on the saturation revision's. The other
   extra rules were not run on the saturation revision's GDS.
+- The scan enable between the clocks. The shift-mode constraints cut the
+  paths from ``scan_en``'s budget against one clock to the other clock's
+  registers, and the sign-off's crossing check fails on those cut paths
+  alone, so that item stands open in all three revisions. The project's
+  ``make scan-enable-report`` shows that every pin that ``scan_en``
+  reaches has a timed setup and hold path against its own clock at the
+  slow and the fast corner.
 - Scan paths through the timing models, which describe the functional mode
   only. Scan paths are timed flat, from the netlist, the parasitics and the
   shift-mode constraints.

@@ -134,8 +134,15 @@ arrival at the registers.
      - output delay 3.8 ns of 9.433 ns
    * - h* (AHB, hresetn included)
      - 9.0 ns each way of 20.0 ns
-   * - rst_n, scan and test pins
+   * - rst_n, scan_in, scan_out
      - 40% of the clock period each way
+   * - scan_en, test_mode
+     - held at 0, no budget
+
+In scan shift both clocks run at 40 ns and every port other than
+``test_mode`` has 40% of the period each way, ``scan_en`` against the
+registers of each clock. ``test_mode`` is held at 1 in scan test and has
+no budget.
 
 3 West edge: sample stream
 ==========================
