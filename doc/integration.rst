@@ -29,8 +29,8 @@ supply straps, which cross the block's TopMetal1 supply stripes.
 -------------
 
 The block is handed off in three revisions with one outline and one pin
-placement. The base revision (release 1.1) is the routed database of the
-main flow. Release 1.2 (Halfmoon-IPE partition specification, section 13)
+placement. The base revision, with the function of release 1.1, is the
+routed database of the main flow. Release 1.2 (Halfmoon-IPE partition specification, section 13)
 is a change of that database in metal alone, with the small-image flag in
 record word 0 bit 42. The saturation revision (specification, section 12)
 is an ECO of release 1.2's database, with the outline, pins, macros, clock
@@ -45,7 +45,7 @@ repository.
      - Final database
      - Make target
      - Views
-   * - base (1.1)
+   * - base (function of 1.1)
      - build/ipe/13_final
      - ``make views``
      - build/handoff/base/
@@ -61,8 +61,9 @@ repository.
 Every view of a revision is written again when the content of its database
 changes. ``make views`` ends with the checks of section 2.5, which ``make
 check-views`` (with ``REVISION=metal`` or ``REVISION=eco``) runs
-alone on the views as they stand. ``make clock-report`` and ``make
-check-pins`` take ``REVISION`` in the same way.
+alone on the views as they stand. ``make clock-report``, ``make
+scan-enable-report`` and ``make check-pins`` take ``REVISION`` in the same
+way.
 
 2.2 View files
 --------------
@@ -350,13 +351,14 @@ must stay within them.
 
 The insertion delay from each clock pin to its sinks was measured on the
 routed layout of each revision with its extracted parasitics by ``make
-clock-report`` in run full-7 (commit 9651aff). Each sink's arrival is taken
-midway between its early and late arrival, and the table below gives the
-mean arrival and the spread from the earliest to the latest sink. The
-saturation revision adds 19 flip-flops to existing leaves of the ``clk``
-tree and changes no tree cell.
+clock-report`` in run full-12 (commit 36e9bef). Each sink's arrival is
+taken midway between its early and late arrival, and the table below gives
+the mean arrival and the spread from the earliest to the latest sink.
+Release 1.2 gives the base's figures. The saturation revision adds 19
+flip-flops to existing leaves of the ``clk`` tree and changes no tree
+cell.
 
-.. list-table:: Clock insertion delay, run full-7
+.. list-table:: Clock insertion delay, run full-12
    :header-rows: 1
 
    * - Revision, sinks
@@ -367,13 +369,13 @@ tree and changes no tree cell.
      - Fast corner, spread (ns)
    * - base, clk at registers
      - 6,744
-     - 4.185
-     - 4.056 to 4.639
-     - 1.760
-     - 1.699 to 1.937
+     - 4.189
+     - 4.056 to 4.856
+     - 1.761
+     - 1.699 to 2.028
    * - base, clk at SRAM clock pins
      - 13
-     - 3.130
+     - 3.131
      - 2.980 to 3.292
      - 1.312
      - 1.250 to 1.382
@@ -385,16 +387,16 @@ tree and changes no tree cell.
      - 0.304 to 0.312
    * - saturation, clk at registers
      - 6,763
-     - 4.187
-     - 4.056 to 4.640
-     - 1.761
-     - 1.699 to 1.938
+     - 4.191
+     - 4.056 to 4.860
+     - 1.762
+     - 1.699 to 2.030
    * - saturation, clk at SRAM clock pins
      - 13
-     - 3.131
+     - 3.132
      - 2.980 to 3.293
-     - 1.312
-     - 1.250 to 1.383
+     - 1.313
+     - 1.251 to 1.383
    * - saturation, hclk at registers
      - 197
      - 0.706

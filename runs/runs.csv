@@ -107,3 +107,26 @@ clock-noise-eco-1,2026-12-24,61f97e3,make clock-noise REVISION=eco on 10 jobs: C
 ci-25,2026-12-24,7eb8ba2,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 9 min 39 s beside drc-extra-9,,,,,,,,,runs/reset_noise.rst
 drc-extra-9,2026-12-24,7eb8ba2 (same DEF as full-7 and full-11),DRC with the kit's extra rules on the 1.1 base (patience 3) beside the crosstalk runs and two CI runs: 0 markers in every ended group; extra 0 in 268 minutes; LU.c and LU.c1 stopped unfinished after 313 minutes,,,,,,,,,runs/drc_extra.rst
 ci-26,2026-12-24,33be6ed,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 9 min 27 s alone on the machine,,,,,,,,,runs/reset_noise.rst
+ci-27,2026-12-24,c08e450,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 9 min 26 s,,,,,,,,,runs/reset_noise.rst
+se-before-1,2026-12-25,c08e450,scan enable report with the shift constraints of c08e450 on the base (DEF eaa061ff...) at the slow corner: FAIL with 6959 pins untimed; report_checks -from scan_en: No paths found,,,,,,,,,runs/scan_enable_timing.rst
+se-try-1,2026-12-25,4e68748 (working tree: scan_en free in shift and no cut pairs),scan enable report on the base (DEF eaa061ff...): the pairs between the clocks fail the crossing bound,-16.41,,,,,,,,runs/scan_enable_timing.rst
+se-try-2,2026-12-25,4e68748 (working tree: bound from the port),a crossing bound from the scan_en port counts its input delay,-16.33,,,,,,,,runs/scan_enable_timing.rst
+so-t-base1,2026-12-25,1d1619e (working tree before the commit),signoff --only timing on the base (DEF eaa061ff...): electrical fails (max_cap34754/X 64.48 fF in shift at the slow corner) and constrained fails on crossings/shift,0.452,,0.066,,,,,,runs/scan_enable_timing.rst
+so-t-eco1,2026-12-25,1d1619e (working tree before the commit),signoff --only timing on the saturation revision (DEF 4c28bd2c...): the same two failures,0.448,,0.067,,,,,,runs/scan_enable_timing.rst
+so-t-metal-1,2026-12-25,1d1619e (working tree before the commit),signoff --only timing on release 1.2: could not run (patched sources not built),,,,,,,,,runs/scan_enable_timing.rst
+eco-old-1,2026-12-25,c08e450,the routed ECO stage of c08e450 on the unchanged stage-10 database: 15 split buffers and none on the scan enable (11_eco DEF ea818887...),,,,,,,,,runs/scan_enable_timing.rst
+build-s2,2026-12-25,1d1619e (working tree before the commit),make gds metal-gds eco-gds at 6 threads: stages 1 to 10 unchanged; 68 split buffers (51 on scan-enable nets); DEFs 95b1a5fd... 4610652f... 136d7023...,,,,,,,,,runs/scan_enable_timing.rst
+so-t-base2,2026-12-25,1d1619e (working tree before the commit),signoff --only timing on the base (DEF 95b1a5fd...): constrained fails on crossings/shift alone,0.4435,,0.0675,,,,,,runs/scan_enable_timing.rst
+so-t-eco2,2026-12-25,1d1619e (working tree before the commit),signoff --only timing on the saturation revision (DEF 136d7023...): constrained fails on crossings/shift alone,0.4404,,0.0682,,,,,,runs/scan_enable_timing.rst
+so-t-metal2,2026-12-25,1d1619e (working tree before the commit),signoff --only timing on release 1.2 (DEF 4610652f...): constrained fails on crossings/shift; electrical open on the known load item alone,0.4428,,0.0676,,,,,,runs/scan_enable_timing.rst
+se-base-1,2026-12-25,1d1619e,make scan-enable-report REVISION=base: PASS at both corners; 6959 pins timed,,,0.043,,,,,,runs/scan_enable_timing.rst
+se-metal-1,2026-12-25,1d1619e,make scan-enable-report REVISION=metal: PASS at both corners; 6959 pins timed,,,0.043,,,,,,runs/scan_enable_timing.rst
+se-eco-1,2026-12-25,1d1619e,make scan-enable-report REVISION=eco: PASS at both corners; 6978 pins timed,,,0.043,,,,,,runs/scan_enable_timing.rst
+se-fault-1,2026-12-25,1d1619e,make scan-enable-report-fault: the report fails with the functional constraints (6959 pins untimed at both corners) as required,,,,,,,,,runs/scan_enable_timing.rst
+se-before-2,2026-12-25,1d1619e,scan enable report with the shift constraints of c08e450 on the base (DEF 95b1a5fd...) at both corners: FAIL with 6959 pins untimed; No paths found,,,,,,,,,runs/scan_enable_timing.rst
+early-1,2026-12-25,36e9bef,signoff --early on the placed design (5_stitch): SIGNOFF FAIL on constrained crossings/shift (ordinary pending rows do not count in an early run),,,,,,,,,runs/scan_enable_timing.rst
+early-3,2026-12-25,53677c0,signoff --early on the placed design with the early pending row: SIGNOFF PARTIAL with constrained open,,,,,,,,,runs/scan_enable_timing.rst
+so-c-eco3,2026-12-25,36e9bef,signoff --only constrained on the saturation revision: the row ipe*:constrained:crossings/shift matches (OPEN),,,,,,,,,runs/scan_enable_timing.rst
+full-12,2026-12-25,36e9bef,make signoff SIGNOFF_ARGS=--record in a clean clone beside the lock: ipe SIGNOFF OPEN (28 passed; constrained) ipe_metal SIGNOFF OPEN (28 passed; electrical and constrained) ipe_eco SIGNOFF OPEN (29 passed; constrained); every own check passed; 1 h 23 min,0.4435,,0.0675,,0,,,842141,runs/scan_enable_timing.rst
+ci-28,2026-12-25,eca4dbd,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 7 min 34 s beside full-12,,,,,,,,,runs/scan_enable_timing.rst
+noise-base-2,2026-12-25,36e9bef,make reset-noise REVISION=base on 7 jobs on the present base (DEF 95b1a5fd...): NOISE PASS on 2629 nets; net29349 0.705 at its loads and 0.009 after; worst after a load 0.083; 1265 s,,,,,,,,,runs/reset_noise.rst
