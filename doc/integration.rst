@@ -191,10 +191,12 @@ own revision and do not apply to the other.
 ``make views`` also fails when the pin order of the final DEF differs from
 the committed lists of section 3.
 
-The checks gave the results below on both revisions in run full-7 (``make
-signoff`` of commit 9651aff), which writes and checks the views of each.
+The checks gave the results below on the base and the saturation revision
+in run full-12 (``make signoff`` of commit 36e9bef), which writes and
+checks the views of each; release 1.2's gave the base's figures but for
+its parasitics (541.9, 483.8, 425.8 pF).
 
-.. list-table:: View checks, run full-7
+.. list-table:: View checks, run full-12
    :header-rows: 1
 
    * - Check
@@ -211,10 +213,11 @@ signoff`` of commit 9651aff), which writes and checks the views of each.
        equal to those of ipe.pg.v
      - the same
    * - parasitics, total net capacitance (max, nom, min)
-     - 539.6, 481.8, 424.0 pF
-     - 547.9, 489.2, 430.5 pF
+     - 540.3, 482.4, 424.6 pF
+     - 549.1, 490.3, 431.5 pF
    * - constraint files
-     - 726 commands each, no Tcl beyond object queries
+     - 728 (functional) and 727 (shift) commands, no Tcl beyond object
+       queries
      - the same
    * - pin order
      - 236 signal pins, equal to the committed lists
@@ -563,8 +566,8 @@ own net, which gives 496 feed points for each net. A sparser or shifted
 strap grid changes the block's drop and must be analysed again.
 
 The block's own static drop is held to 2% of the supply on each rail. In
-run full-7 it was 0.032% on VDD and 0.025% on VSS at 53.2 mW (base) and
-53.3 mW (saturation revision), with the feed points above. That
+run full-12 it was 0.032% on VDD and 0.025% on VSS at 53.2 mW (base) and
+53.4 mW (saturation revision), with the feed points above. That
 share is the block's alone. The chip's drop in its straps, bumps and
 package, down to the feed points, adds to it and must fit the chip's own
 budget.
@@ -604,7 +607,7 @@ in the simulator and found it at the chain's output after exactly the
 traced number of cycles. The saturation revision adds its flip-flops to
 these chains. Its final netlist holds 6,960 flip-flops in chains of 965,
 963, 968, 963, 966, 973 and 965 (``clk``) and 197 (``hclk``), traced and
-flushed in the same way in run full-7.
+flushed in the same way in run full-12.
 
 The scan pins act as listed below. In functional operation ``scan_en`` and
 ``test_mode`` must be low.
@@ -734,18 +737,20 @@ corners. The following are not checked by the block, or are open in it.
   at transistor level, with the kit's cells and models at the slow and
   fast corners, its driver held, every coupled neighbour switching at once
   as an ideal step and then a ramp, and its loads as cells. It passed on
-  all three revisions (runs noise-base-1, noise-eco-1 and noise-metal-1):
-  net29349 dips by 0.73 of the supply at its receiver's input, and the
+  all three revisions (runs noise-base-2, noise-metal-2 and noise-eco-2):
+  net29349 dips by 0.71 of the supply at its receiver's input, and the
   receiver's output moves by 0.01; over all 2,629 nets no flop lost its
-  level, and no glitch passed a receiving cell by more than 0.085 of the
-  supply (three nets were judged with their receiving inverter's own net
-  in full, since with a lumped load it let 0.13 to 0.21 through). With ten
-  times its coupling the named net fails the check. ``make clock-noise``
-  does the same for the 2,530 nets of the clock trees, each held high and
-  low, and fails on a register that takes a false edge: no register did,
-  and no buffer's or gate's output moved by more than 0.068 of the supply
-  (runs clock-noise-base-1 and -2, clock-noise-metal-1, clock-noise-eco-1;
-  a revision runs the nets that differ from the base's). Both checks are
+  level, and no glitch passed a receiving cell by more than 0.083 of the
+  supply (three nets of the base were judged with their receiving
+  inverter's own net in full, since with a lumped load it let more than
+  0.1 of the supply through). With ten times its coupling the named net
+  fails the check.
+  ``make clock-noise`` does the same for the 2,532 nets of the clock trees,
+  each held high and low, and fails on a register that takes a false
+  edge: no register did, and no buffer's or gate's output moved by more
+  than 0.068 of the supply (runs clock-noise-base-3, clock-noise-metal-2,
+  clock-noise-eco-2; a revision runs the nets that differ from the
+  base's). Both checks are
   bounds without timing windows. The SRAMs' clock pins see up to 0.26 of
   the supply; the kit has no transistor netlist of the macros, so that
   glitch is reported and not judged. A later base release could still

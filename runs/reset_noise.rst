@@ -211,3 +211,43 @@ than on the reset trees, whose drivers are weaker. The glitch at the SRAMs'
 clock pins, up to 0.262 of the supply, is not judged: the macros' input
 stage is not in the kit, so the check does not cover them.
 
+
+Runs on the layouts of commit 36e9bef
+=====================================
+
+Commit 1d1619e splits the scan enable's overloaded nets in the routed ECO
+stage (runs/scan_enable_timing.rst), so the layouts of every revision
+changed from that stage on (base DEF 95b1a5fd..., release 1.2
+4610652f..., saturation revision 136d7023...). Both checks were run again
+on them with the committed scripts, while the extra DRC run drc-extra-10
+ran beside them on two cores.
+
+.. list-table:: Runs on the present layouts
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - noise-base-2
+     - ``make reset-noise REVISION=base NOISE_JOBS=7``
+     - NOISE PASS on 2,629 nets; net29349 0.705 (slow) and 0.672 (fast) of the supply at its load pins, 0.008 and 0.009 after them; worst after a load net12539 at fast, 0.083; 1,265 s
+   * - noise-metal-2
+     - ``make reset-noise REVISION=metal NOISE_JOBS=4``
+     - NOISE PASS on 2,629 nets; the same figures as the base; 2,402 s
+   * - noise-eco-2
+     - ``make reset-noise REVISION=eco NOISE_JOBS=4``
+     - NOISE PASS on 2,629 nets; net29349 as the base; worst after a load net12539 at fast, 0.082; 2,418 s
+   * - clock-noise-base-3
+     - ``make clock-noise REVISION=base NOISE_JOBS=11``
+     - CLOCK NOISE PASS on 2,532 nets (two more split nets than before), held high and low at both corners; worst after a load clknet_36_13_0_clk, 0.068 of the supply; at a load pin 0.651; at an SRAM clock pin 0.261 (not judged); 1,899 s
+   * - clock-noise-metal-2
+     - ``make clock-noise REVISION=metal NOISE_JOBS=6``
+     - CLOCK NOISE PASS on the 142 nets that differ from the base's; worst after a load 0.026; 300 s
+   * - clock-noise-eco-2
+     - ``make clock-noise REVISION=eco NOISE_JOBS=6``
+     - CLOCK NOISE PASS on the 822 nets that differ from the base's; worst after a load 0.046; at a load pin 0.652; at an SRAM clock pin 0.224 (not judged); 835 s
+
+The base run is the first whole clock-noise run of the base with the
+committed script, and it simulated the loadless buffer's parent net
+without a stop. The faults (noise-fault-1, clock-noise-fault-1) were not
+run again on these layouts.

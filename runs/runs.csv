@@ -127,6 +127,11 @@ se-before-2,2026-12-25,1d1619e,scan enable report with the shift constraints of 
 early-1,2026-12-25,36e9bef,signoff --early on the placed design (5_stitch): SIGNOFF FAIL on constrained crossings/shift (ordinary pending rows do not count in an early run),,,,,,,,,runs/scan_enable_timing.rst
 early-3,2026-12-25,53677c0,signoff --early on the placed design with the early pending row: SIGNOFF PARTIAL with constrained open,,,,,,,,,runs/scan_enable_timing.rst
 so-c-eco3,2026-12-25,36e9bef,signoff --only constrained on the saturation revision: the row ipe*:constrained:crossings/shift matches (OPEN),,,,,,,,,runs/scan_enable_timing.rst
-full-12,2026-12-25,36e9bef,make signoff SIGNOFF_ARGS=--record in a clean clone beside the lock: ipe SIGNOFF OPEN (28 passed; constrained) ipe_metal SIGNOFF OPEN (28 passed; electrical and constrained) ipe_eco SIGNOFF OPEN (29 passed; constrained); every own check passed; 1 h 23 min,0.4435,,0.0675,,0,,,842141,runs/scan_enable_timing.rst
+full-12,2026-12-25,36e9bef,make signoff SIGNOFF_ARGS=--record in a clean clone with the locked limits beside it: ipe SIGNOFF OPEN (28 passed; constrained) ipe_metal SIGNOFF OPEN (28 passed; electrical and constrained) ipe_eco SIGNOFF OPEN (29 passed; constrained); every own check passed; 1 h 23 min,0.4435,,0.0675,,0,,,842141,runs/scan_enable_timing.rst
 ci-28,2026-12-25,eca4dbd,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 7 min 34 s beside full-12,,,,,,,,,runs/scan_enable_timing.rst
 noise-base-2,2026-12-25,36e9bef,make reset-noise REVISION=base on 7 jobs on the present base (DEF 95b1a5fd...): NOISE PASS on 2629 nets; net29349 0.705 at its loads and 0.009 after; worst after a load 0.083; 1265 s,,,,,,,,,runs/reset_noise.rst
+clock-noise-base-3,2026-12-25,36e9bef,make clock-noise REVISION=base on 11 jobs on the present base: CLOCK NOISE PASS on 2532 nets; worst after a load 0.068; 1899 s,,,,,,,,,runs/reset_noise.rst
+clock-noise-metal-2,2026-12-25,36e9bef,make clock-noise REVISION=metal on 6 jobs: CLOCK NOISE PASS on the 142 nets that differ from the base's; 300 s,,,,,,,,,runs/reset_noise.rst
+clock-noise-eco-2,2026-12-25,36e9bef,make clock-noise REVISION=eco on 6 jobs: CLOCK NOISE PASS on the 822 nets that differ from the base's; worst after a load 0.046; 835 s,,,,,,,,,runs/reset_noise.rst
+noise-metal-2,2026-12-25,36e9bef,make reset-noise REVISION=metal on 4 jobs: NOISE PASS on 2629 nets; net29349 0.705 at its loads and 0.008 after; 2402 s,,,,,,,,,runs/reset_noise.rst
+noise-eco-2,2026-12-25,36e9bef,make reset-noise REVISION=eco on 4 jobs: NOISE PASS on 2629 nets; worst after a load 0.082; 2418 s,,,,,,,,,runs/reset_noise.rst
