@@ -694,7 +694,7 @@ corners. The following are not checked by the block, or are open in it.
   kit's main rules only, as the sign-off command provides for IHP blocks of
   over 10,000 cells. The extra rules are run apart on the base's final
   GDS, with three times the usual time-out; the README gives their result.
-  The command's latch-up group (LU.c and LU.c1) has not ended on the 1.1
+  The command's latch-up group (LU.c and LU.c1) has not ended on a base
   GDS in any run; the project's own run of those two rules of the kit's
   deck, in tiles, found no marker on the base's GDS, whose front-end
   layers release 1.2 keeps, nor on the saturation revision's. The other

@@ -351,3 +351,38 @@ session, which the command then ends with no verdict. No run of that
 group on the 1.1 GDS has ended, the longest stopped after 365 minutes
 (drc-extra-7); the item stays in signoff/pending as a fault of the
 command, and the own tiled check of section 6 stands in.
+
+9 First run on the present base (drc-extra-10)
+==============================================
+
+Commit 1d1619e changes the base layers from the routed ECO stage on (51
+split buffers on the scan-enable tree, their wires and two more splits of
+clock-tree nets; runs/scan_enable_timing.rst), so the runs above, all on
+the GDS of the earlier base DEF eaa061ff..., do not cover the present
+base. Run drc-extra-10 (``signoff run signoff/ipe_drc_extra.toml --only
+drc -j 4``, command version 1.6d, the same flat one-thread latch-up
+script) started at 00:24 on the GDS of the present base DEF 95b1a5fd...;
+its rule groups started at 00:27. Beside it ran run full-12 (the three
+whole sign-off runs, two at a time, and the own checks, 00:19 to 01:42),
+the CI run ci-28 and the crosstalk runs of runs/reset_noise.rst (01:25 to
+03:17).
+
+.. list-table:: Extra rule groups, drc-extra-10
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - main rules (front, back, wells)
+     - 0 markers, ended between 00:59 and 01:05
+   * - extra 1, 2, 3, 5
+     - 0 markers, ended between 00:41 and 00:53
+   * - extra 0 (front-end rules)
+     - 0 markers (194 rules reported), 163 minutes, ended at 03:10
+   * - extra 4 (LU.c, LU.c1)
+     - not ended; stopped at 04:22 after 234 minutes
+
+The latch-up group was stopped so that the results could land within the
+session. No run of that group on a base GDS has ended; the item stays in
+signoff/pending as a fault of the command, and the own tiled check of
+section 6 stands in: inside run full-12 it found 0 markers on the present
+base and saturation GDS (632 and 708 s).
