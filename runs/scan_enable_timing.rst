@@ -186,7 +186,7 @@ se-fault-1).
 ==========================
 
 Run full-12 was ``make signoff SIGNOFF_ARGS=--record NUM_THREADS=6`` in a
-clean clone of commit 36e9bef beside the shared lock, with an empty home
+clean clone of commit 36e9bef with the locked limits beside it, an empty home
 and an empty build folder, from 00:19 to 01:42 (1 h 23 min). make built the
 three layouts with the same DEFs as in section 3 and ran the three
 configurations, the base and release 1.2 side by side and the saturation
