@@ -91,8 +91,10 @@ saturation revision's GDS (0 markers, 632 and 708 s) and their fault,
 the small-image model check (78 cases) and its runs on the 1.1 RTL and
 netlist, which must fail at bit 42, the saturation runs on the base RTL,
 the pixel-table tests, the crossing proof (safety, delivery in 28 s,
-cover) and its mutant. runs/signoff.csv holds the recorded figures, and
-runs/scan_enable_timing.rst the runs that time the scan enable.
+cover) and its mutant. runs/signoff.csv holds the recorded figures,
+runs/full12_signoff_excerpt.txt the verdict lines and the report lines of
+the open items, and runs/scan_enable_timing.rst the runs that time the
+scan enable.
 
 Open items and known weaknesses:
 
@@ -232,7 +234,7 @@ The figures come from run full-12 (`make signoff SIGNOFF_ARGS=--record`, commit 
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: crossings/shift (command) | SIGNOFF OPEN: electrical (load limit), crossings/shift | SIGNOFF OPEN: crossings/shift | open |
 | Release bars (`--release`) | nothing open | not run: an item is open | not run | not run | open |
 
-Spare cells by group, read from the base DEF and from the list of used
+Spare cells by group, read from the base DEF of full-12 and from the list of used
 spares that release 1.2's spare stage writes (build/metal/1_spares.spares):
 
 | Group | Logic spares | Scan flops | Tie cells | Used by release 1.2 | Left |
