@@ -137,3 +137,4 @@ noise-metal-2,2026-12-25,36e9bef,make reset-noise REVISION=metal on 4 jobs: NOIS
 noise-eco-2,2026-12-25,36e9bef,make reset-noise REVISION=eco on 4 jobs: NOISE PASS on 2629 nets; worst after a load 0.082; 2418 s,,,,,,,,,runs/reset_noise.rst
 drc-extra-10,2026-12-25,36e9bef (base DEF 95b1a5fd...),DRC with the kit's extra rules on the present base (patience 3) beside full-12 and the crosstalk runs: 0 markers in every ended group; extra 0 in 163 minutes; LU.c and LU.c1 stopped unfinished after 234 minutes,,,,,,,,,runs/drc_extra.rst
 ci-29,2026-12-25,15f5895,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 7 min 17 s alone on the machine,,,,,,,,,runs/scan_enable_timing.rst
+ci-30,2026-12-25,fc3c28f,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 7 min 58 s alone on the machine,,,,,,,,,runs/scan_enable_timing.rst

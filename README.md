@@ -46,9 +46,10 @@ since each configuration has an open item, which they do not allow. The
 commits after 36e9bef change the pending list (a row for the early run
 that CI makes), the tools notes, run records, documents and this file.
 `.ci/run` (`make ci`) passed from clean clones with an empty home of
-commit eca4dbd (run ci-28, 11 steps in 7 min 34 s) and of commit 15f5895
-(run ci-29, 11 steps in 7 min 17 s); the commit after 15f5895 records
-ci-29 in runs/runs.csv and this file.
+commit eca4dbd (run ci-28, 11 steps in 7 min 34 s), of commit 15f5895
+(run ci-29, 11 steps in 7 min 17 s) and of commit fc3c28f (run ci-30, 11
+steps in 7 min 58 s); the commit after fc3c28f records ci-30 in
+runs/runs.csv and this file.
 
 The shift mode times `scan_en` from its port to the 6,941 scan
 flip-flops, the 5 clock gates and the 13 SRAM enables against its budget
