@@ -214,12 +214,35 @@ def extreme_images():
 FAINT_THRESHOLD = threshold(4, 2)
 
 
+def faint_pulses(name, pulses, thresh):
+    """Faint pulses given as ((row, column), window position, charge)."""
+    image = Image(name, thresh=thresh)
+    start = model.first_start(model.WINDOW_POSITIONS)
+    for (row, column), position, charge in pulses:
+        for i in range(model.WINDOW_LENGTH):
+            image.samples[model.pixel_index(row, column)][start + position + i] += charge // 4
+    return image
+
+
+# Three faint pixels whose rotation of (d', e') by -theta (program step 46)
+# brings the angle register to exactly zero at iteration 21, where the sign
+# of zero picks the direction. Y is negative there (Yr = -311), so each late
+# shift of Y gives -1 and X moves by 2 if the direction changes; at lambda1 =
+# 995 the gradient field shows it (189; 188 if the rotation starts one unit
+# of 2^-24 turn below -theta, the load value of the Z adder).
+def faint_triangle():
+    return faint_pulses("faint_triangle_zero_angle",
+                        [((16, 16), 3, 8), ((17, 16), 0, 4), ((18, 14), 1, 4)],
+                        FAINT_THRESHOLD)
+
+
 def faint_images():
     return [
         faint_pair("faint_row", (16, 14), (16, 16), 1, 5, 8, 8, FAINT_THRESHOLD),
         faint_pair("faint_column", (14, 16), (16, 16), 1, 5, 4, 4, FAINT_THRESHOLD),
         faint_pair("faint_row_wide", (16, 14), (16, 16), 0, 6, 4, 4, FAINT_THRESHOLD),
         faint_pair("faint_diagonal", (14, 14), (16, 17), 6, 1, 8, 4, FAINT_THRESHOLD),
+        faint_triangle(),
     ]
 
 

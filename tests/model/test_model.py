@@ -688,6 +688,87 @@ class CaseFileTest(unittest.TestCase):
 
 
 # =============================================================================
+# Bench image of the rotation's start angle
+# =============================================================================
+
+sys.path.insert(0, os.path.join(ROOT, "tb"))
+import gen_bench_cases  # noqa: E402
+
+
+def rotation_zero_iterations(x, y, z):
+    """Iterations at whose start the rotation's angle register is zero."""
+    zeros = []
+    for i in range(model.CIRCULAR_ITERATIONS):
+        if z == 0:
+            zeros.append(i)
+        if z >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - model.ANGLES[i]
+        else:
+            x, y, z = x + (y >> i), y - (x >> i), z + model.ANGLES[i]
+    return zeros
+
+
+def bench_record(path, image_name):
+    """The record that a bench case file expects for the named image."""
+    index = None
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines):
+        if line.startswith("// image ") and line.endswith(": " + image_name):
+            index = int(line.split()[2].rstrip(":"))
+        if index is not None and line.startswith("// record: image %d," % index):
+            # the line after the comment names the image and threshold
+            return [int(text, 16) for text in lines[number + 2:number + 6]]
+    raise AssertionError("%s holds no record of %s" % (path, image_name))
+
+
+class StartAngleTest(unittest.TestCase):
+    """The images run holds an image whose record shows the rotation of
+    program step 46 starting one unit of 2^-24 turn away from -theta."""
+
+    IMAGE = "faint_triangle_zero_angle"
+
+    def image(self):
+        images = gen_bench_cases.case_sets()["images"][0]
+        found = [image for image in images if image.name == self.IMAGE]
+        self.assertEqual(len(found), 1, "%s in the images run" % self.IMAGE)
+        return found[0]
+
+    def test_rotation_passes_zero_angle(self):
+        image = self.image()
+        steps = model.run_event(image.samples, image.thresh).steps
+        zeros = rotation_zero_iterations(steps["d1"], steps["e1"],
+                                         -(steps["theta_raw"] * 256))
+        self.assertNotEqual(zeros, [], "the angle register never reaches 0")
+        self.assertLess(steps["Yr"], 0)
+
+    def test_start_angle_one_unit_off_changes_gradient(self):
+        image = self.image()
+        record = model.run_event(image.samples, image.thresh).record
+        rotation = model.circular_rotation
+
+        def start_one_below(x, y, z):
+            return rotation(x, y, z - 1)
+
+        model.circular_rotation = start_one_below
+        try:
+            off = model.run_event(image.samples, image.thresh).record
+        finally:
+            model.circular_rotation = rotation
+        fields = model.decode_record(record)
+        fields_off = model.decode_record(off)
+        changed = sorted(name for name in fields if fields[name] != fields_off[name])
+        self.assertEqual(changed, ["gradient"])
+
+    def test_bench_file_holds_the_record(self):
+        image = self.image()
+        record = model.run_event(image.samples, image.thresh).record
+        path = os.path.join(CASE_DIRECTORY, "bench", "images.hex")
+        expected = bench_record(path, self.IMAGE)
+        self.assertEqual(expected, [record[0] & ~0xFFFF] + record[1:])
+
+
+# =============================================================================
 # Port model
 # =============================================================================
 
