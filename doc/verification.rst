@@ -108,6 +108,14 @@ brightness and time gradients, the reference model's event cases (section
    * - faint_row, faint_column, faint_row_wide, faint_diagonal
      - charges of 4 to 8 at thresholds 4 and 2, so that lambda1 is in the
        hundreds and the gradient shows the low bits of d', e' and g
+   * - faint_triangle_zero_angle
+     - three faint pixels (charges 8, 4 and 4) whose rotation by -theta
+       (program step 46) brings the angle register to exactly zero at
+       iteration 21, where the sign of zero picks the direction; with Y
+       negative (-311) the late shifts of Y give -1, so a rotation that
+       starts one unit of 2^-24 turn off moves X by 2 and the gradient
+       field by one (189 against 188, lambda1 = 995). The model's
+       self-checks (section 3) hold the image to that purpose.
 
 2.3 Runs
 --------
@@ -147,8 +155,8 @@ records matched the model.
        over 8,192 cycles
      - 10
    * - images
-     - the 53 images of section 2.2, each at its own threshold word
-     - 53
+     - the 54 images of section 2.2, each at its own threshold word
+     - 54
    * - thresholds
      - threshold writes well before cycle 0, inside the capture window, at
        cycle 0, in cycles 0 to 3, after cycle 3, back to back, and a byte
@@ -313,7 +321,16 @@ specification defines it, from the samples to the four record words, with
 every intermediate, and checks each stated register width. Its port model
 runs framing, acceptance, resets and counters cycle by cycle. Its event
 cases stand in tests/cases/ with an index, and ``python3
-tests/model/test_model.py`` runs its self-checks (54 passed, 0 failed).
+tests/model/test_model.py`` runs its self-checks (57 passed, 0 failed).
+Three of them hold the testbench's image faint_triangle_zero_angle
+(section 2.2) to its purpose: the model's rotation of that image reaches
+an angle of exactly zero with Y negative, starting it one unit lower
+changes the gradient field and nothing else, and tests/cases/bench/images.hex
+holds the image's record. Each was seen to fail on a bad input (runs
+start-angle-model-fault-1 and -2): pointed at
+faint_row, the first two fail (Y is +15 there, and the record does not
+change); with the gradient bit 48 of that record flipped in a copy of the
+file, the third fails.
 
 4 Unit tests
 ============
@@ -693,6 +710,45 @@ are not counted as caught.
      - It is read only with the registered valid flag, which is reset and
        loaded on the same edge.
 
+7.4 A fault given outside the draws
+-----------------------------------
+
+The fault below was given from outside the draws as one that every test
+of CI passed. The images run now holds an image that shows it.
+
+.. list-table:: Fault given outside the draws
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Fault
+     - Test
+     - Runs
+   * - ipe_parameters_engine, Z adder at load: first operand all ones in
+       place of zero, so the rotation of program step 46 starts at
+       -256 theta - 1, one unit of 2^-24 turn low
+     - faint_triangle_zero_angle (images run, section 2.2): gradient 0xBC
+       against 0xBD, no other field changes
+     - start-angle-1: the images run on a copy of the RTL with the fault
+       written in fails (53 of 54 records match; image 53's gradient
+       differs). start-angle-0: the same copy passes the images run with
+       the case file of commit a05742a (53 images).
+
+The rotation's directions change only where the angle register is exactly
+zero at the start of an iteration. Counted over the angle table, every
+one of the 32,768 values of theta reaches zero somewhere in the 24
+iterations, but all except 7 first at iterations 15 to 23 (31,749 of them
+at 18 to 23). From there X moves only by the late shifts of Y (Y >> 15 to
+Y >> 23), a few units at most against an X of up to 2^30. The gradient
+field is 32 |g| / lambda1, so such a change shows mostly where lambda1 is
+small, as in faint images, whose Y is small too: the shifts then give -1
+where Y is negative and 0 where it is positive, so X moves by a unit or
+two and the field changes in some of those images only. The reference
+model with the rotation started one unit low gives the same record for
+all 178 records of the eight case sets of commit a05742a. The
+image was found by trying random faint images of three and four pixels in
+the model with the rotation started one unit low; that search is not part
+of the project.
+
 8 Figures
 =========
 
@@ -720,6 +776,11 @@ lock,design,bench,goals,mutants -j 6``).
    * - Bench step of the sign-off command
      - 19 s
      - build and all runs
+
+These figures predate the image of section 7.4. The bench step of run
+ci-31 (``make ci``, commit 9eace34, images run with 54 images) gave the
+same interval and latency, 4,096 cycles, over 141 records in all nine
+runs, and took 14 s.
 
 The interval of 4,096 cycles at 106 MHz is 25.9 kHz.
 

@@ -44,12 +44,19 @@ sha256 95b1a5fd..., release 1.2 4610652f..., saturation revision
 1 h 23 min. It wrote runs/signoff.csv. The release bars were not run,
 since each configuration has an open item, which they do not allow. The
 commits after 36e9bef change the pending list (a row for the early run
-that CI makes), the tools notes, run records, documents and this file.
+that CI makes), the tools notes, run records, documents and this file;
+commit 9eace34 adds one image to the testbench's images run and three
+model self-checks that hold it to its purpose (Halfmoon-IPE verification,
+sections 2.2 and 7.4). None of them changes the RTL, the constraints or
+the flow; the bench, mutant and coverage figures of full-12 come from the
+images run without that image.
 `.ci/run` (`make ci`) passed from clean clones with an empty home of
 commit eca4dbd (run ci-28, 11 steps in 7 min 34 s), of commit 15f5895
-(run ci-29, 11 steps in 7 min 17 s) and of commit fc3c28f (run ci-30, 11
-steps in 7 min 58 s); the commit after fc3c28f records ci-30 in
-runs/runs.csv and this file.
+(run ci-29, 11 steps in 7 min 17 s), of commit fc3c28f (run ci-30, 11
+steps in 7 min 58 s) and of commit 9eace34 (run ci-31, 11 steps in 5 min
+48 s; the default mutant draw caught 28 of 30 and 16 of 20 with the new
+image). The commits after 9eace34 change documents, run records and this
+file.
 
 The shift mode times `scan_en` from its port to the 6,941 scan
 flip-flops, the 5 clock gates and the 13 SRAM enables against its budget
@@ -162,6 +169,12 @@ Open items and known weaknesses:
   The default draw passes (28 of 30, 16 of 20, mut-own-1, same tree). The
   clock gate bench, which kills the held-open gate mutants, reaches inside
   the design and so runs outside sign-off (`make gate-bench`, in CI).
+  A fault given from outside the draws, the rotation of program step 46
+  started one unit of 2^-24 turn low (the angle adder's first operand at
+  load all ones), passed every CI test; the images run now fails on it
+  (faint_triangle_zero_angle, run start-angle-1; Halfmoon-IPE
+  verification, section 7.4). The seeds 1 and 3 draws were not run again
+  with that image.
 - Crosstalk is not checked by sign-off. The layout tool's repair estimates
   that switching neighbours could move one net of the core reset tree
   (net29349, a 150 um Metal5 hop between two buffers) by 0.62 of the
