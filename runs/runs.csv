@@ -143,3 +143,4 @@ start-angle-0,2026-12-25,a05742a case file on the same faulty copy,bash tb/run.s
 start-angle-model-fault-1,2026-12-25,9eace34,model self-checks of the start angle pointed at faint_row: 2 of 3 fail (Y is +15; the record does not change),,,,,,,,,doc/verification.rst
 start-angle-model-fault-2,2026-12-25,9eace34,model self-check of the bench file on a copy of images.hex with bit 48 of the image's record word 2 flipped: fails,,,,,,,,,doc/verification.rst
 ci-31,2026-12-25,9eace34,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 5 min 48 s alone on the machine; mutants 28 of 30 and 16 of 20; 141 records in the bench,,,,,,,,,doc/verification.rst
+ci-32,2026-12-25,2058775,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 6 min 15 s alone on the machine,,,,,,,,,doc/verification.rst
