@@ -747,7 +747,7 @@ model with the rotation started one unit low gives the same record for
 all 178 records of the eight case sets of commit a05742a. The
 image was found by trying random faint images of three and four pixels in
 the model with the rotation started one unit low; that search is not part
-of the project.
+of the project. runs/start_angle.rst records the runs.
 
 8 Figures
 =========

@@ -138,9 +138,11 @@ noise-eco-2,2026-12-25,36e9bef,make reset-noise REVISION=eco on 4 jobs: NOISE PA
 drc-extra-10,2026-12-25,36e9bef (base DEF 95b1a5fd...),DRC with the kit's extra rules on the present base (patience 3) beside full-12 and the crosstalk runs: 0 markers in every ended group; extra 0 in 163 minutes; LU.c and LU.c1 stopped unfinished after 234 minutes,,,,,,,,,runs/drc_extra.rst
 ci-29,2026-12-25,15f5895,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 7 min 17 s alone on the machine,,,,,,,,,runs/scan_enable_timing.rst
 ci-30,2026-12-25,fc3c28f,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 7 min 58 s alone on the machine,,,,,,,,,runs/scan_enable_timing.rst
-start-angle-1,2026-12-25,9eace34 (copy of the RTL with the angle adder's first operand at load all ones),bash tb/run.sh images on the copy: BENCH FAIL; 53 of 54 records match; image 53 (faint_triangle_zero_angle) gradient bc against bd,,,,,,,,,doc/verification.rst
-start-angle-0,2026-12-25,a05742a case file on the same faulty copy,bash tb/run.sh images with the images case file of a05742a (53 images): BENCH PASS,,,,,,,,,doc/verification.rst
-start-angle-model-fault-1,2026-12-25,9eace34,model self-checks of the start angle pointed at faint_row: 2 of 3 fail (Y is +15; the record does not change),,,,,,,,,doc/verification.rst
-start-angle-model-fault-2,2026-12-25,9eace34,model self-check of the bench file on a copy of images.hex with bit 48 of the image's record word 2 flipped: fails,,,,,,,,,doc/verification.rst
-ci-31,2026-12-25,9eace34,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 5 min 48 s alone on the machine; mutants 28 of 30 and 16 of 20; 141 records in the bench,,,,,,,,,doc/verification.rst
-ci-32,2026-12-25,2058775,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 6 min 15 s alone on the machine,,,,,,,,,doc/verification.rst
+start-angle-1,2026-12-25,9eace34 (copy of the RTL with the angle adder's first operand at load all ones),bash tb/run.sh images on the copy: BENCH FAIL; 53 of 54 records match; image 53 (faint_triangle_zero_angle) gradient bc against bd,,,,,,,,,runs/start_angle.rst
+start-angle-0,2026-12-25,a05742a case file on the same faulty copy,bash tb/run.sh images with the images case file of a05742a (53 images): BENCH PASS,,,,,,,,,runs/start_angle.rst
+start-angle-model-fault-1,2026-12-25,9eace34,model self-checks of the start angle pointed at faint_row: 2 of 3 fail (Y is +15; the record does not change),,,,,,,,,runs/start_angle.rst
+start-angle-model-fault-2,2026-12-25,9eace34,model self-check of the bench file on a copy of images.hex with bit 48 of the image's record word 2 flipped: fails,,,,,,,,,runs/start_angle.rst
+ci-31,2026-12-25,9eace34,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 5 min 48 s alone on the machine; mutants 28 of 30 and 16 of 20; 141 records in the bench,,,,,,,,,runs/start_angle.rst
+ci-32,2026-12-25,2058775,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 6 min 15 s alone on the machine,,,,,,,,,runs/start_angle.rst
+start-angle-model-0,2026-12-25,a05742a,reference model with the rotation started one unit low against the unchanged model on the 178 records of the eight bench case sets: no record differs,,,,,,,,,runs/start_angle.rst
+start-angle-patched-1,2026-12-25,9eace34,images run of the release 1.2 and saturation revision testbenches (make metal-sources eco-sources) with the new image: both BENCH PASS,,,,,,,,,runs/start_angle.rst

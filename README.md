@@ -172,9 +172,9 @@ Open items and known weaknesses:
   A fault given from outside the draws, the rotation of program step 46
   started one unit of 2^-24 turn low (the angle adder's first operand at
   load all ones), passed every CI test; the images run now fails on it
-  (faint_triangle_zero_angle, run start-angle-1; Halfmoon-IPE
-  verification, section 7.4). The seeds 1 and 3 draws were not run again
-  with that image.
+  (faint_triangle_zero_angle, run start-angle-1 on commit 9eace34's case
+  files; Halfmoon-IPE verification, section 7.4; runs/start_angle.rst).
+  The seeds 1 and 3 draws were not run again with that image.
 - Crosstalk is not checked by sign-off. The layout tool's repair estimates
   that switching neighbours could move one net of the core reset tree
   (net29349, a 150 um Metal5 hop between two buffers) by 0.62 of the
