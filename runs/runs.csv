@@ -146,3 +146,4 @@ ci-31,2026-12-25,9eace34,make ci from a clean clone with an empty home (.ci/run)
 ci-32,2026-12-25,2058775,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 6 min 15 s alone on the machine,,,,,,,,,runs/start_angle.rst
 start-angle-model-0,2026-12-25,a05742a,reference model with the rotation started one unit low against the unchanged model on the 178 records of the eight bench case sets: no record differs,,,,,,,,,runs/start_angle.rst
 start-angle-patched-1,2026-12-25,9eace34,images run of the release 1.2 and saturation revision testbenches (make metal-sources eco-sources) with the new image: both BENCH PASS,,,,,,,,,runs/start_angle.rst
+ci-33,2026-12-25,69e4800,make ci from a clean clone with an empty home (.ci/run): 11 steps passed in 5 min 58 s alone on the machine,,,,,,,,,runs/start_angle.rst

@@ -55,10 +55,10 @@ reasoning. The RTL was not changed.
        (``make metal-sources eco-sources``)
      - The images run of each patched testbench passes with the new image
        (npix 17, small flag 0 in both).
-   * - ci-31, ci-32
-     - 9eace34, 2058775
+   * - ci-31, ci-32, ci-33
+     - 9eace34, 2058775, 69e4800
      - ``.ci/run`` from clean clones with an empty home: 11 steps passed in
-       5 min 48 s and 6 min 15 s; the default mutant draw caught 28 of 30
+       5 min 48 s, 6 min 15 s and 5 min 58 s; in ci-31 the default mutant draw caught 28 of 30
        and 16 of 20; the bench saw 141 records, all matching.
 
 2 Image

@@ -55,8 +55,9 @@ commit eca4dbd (run ci-28, 11 steps in 7 min 34 s), of commit 15f5895
 (run ci-29, 11 steps in 7 min 17 s), of commit fc3c28f (run ci-30, 11
 steps in 7 min 58 s) and of commit 9eace34 (run ci-31, 11 steps in 5 min
 48 s; the default mutant draw caught 28 of 30 and 16 of 20 with the new
-image) and of commit 2058775 (run ci-32, 11 steps in 6 min 15 s). The
-commits after 9eace34 change documents, run records and this file.
+image), of commit 2058775 (run ci-32, 11 steps in 6 min 15 s) and of
+commit 69e4800 (run ci-33, 11 steps in 5 min 58 s). The commits after
+9eace34 change documents, run records and this file.
 
 The shift mode times `scan_en` from its port to the 6,941 scan
 flip-flops, the 5 clock gates and the 13 SRAM enables against its budget
